@@ -22,20 +22,22 @@ Clocks and resets
      - Main clock, 941 ps (1.0625 GHz). Every port but the register port is timed to it.
    * - ``rst_n``
      - in
-     - Reset of the ``clk`` domain, active low, asserted asynchronously. It is
-       released inside the block four ``clk`` edges after the pin rises.
+     - Reset of the ``clk`` domain, active low. Inside the block it takes effect at
+       the third ``clk`` edge after the pin falls and is released four ``clk``
+       edges after the pin rises.
    * - ``rclk``
      - in
      - Register-port clock, 5 ns, asynchronous to ``clk``.
    * - ``rrst_n``
      - in
-     - Reset of the ``rclk`` domain, active low, released inside the block four
-       ``rclk`` edges after the pin rises.
+     - Reset of the ``rclk`` domain, active low, with the same timing in
+       ``rclk`` edges.
 
 Both clocks must run while their reset is asserted, for at least eight cycles.
 No port accepts a transfer while the logic behind it is in reset: every ready and
-acknowledge output is low during reset and stays low until the logic behind it
-can take a transfer.
+acknowledge output is low from the edge at which the reset takes effect until the
+logic behind it can take a transfer. A transfer in the two cycles between the pin
+falling and the reset taking effect is dropped like every other request in flight.
 
 Router request ports
 --------------------

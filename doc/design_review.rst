@@ -1,0 +1,201 @@
+Pincoya-AMO design review
+=========================
+
+The plan was reviewed before any design work by reviewers who had no part in it
+and were given only the statement of work and the plan. Each reviewer took one
+kind of failure through the whole design: ordinary operation, limits and errors
+and mode changes, or the budgets. They worked concrete cases through it step by
+step, recomputed its budgets, and reported only the faults that they could show
+with a failing case. The request path in ordinary traffic held up cycle by cycle
+(back-to-back fetch-and-add to one word, compare-swap after fetch-and-add, two
+ports on one bank, four ports on four banks, out-of-order completion in two
+slices), and so did the deadlock argument, the SRAM read cycle, the dispatch loop,
+the bank port budgets, the IR split and the same-address forward. Findings R1 to
+R14 came from that review. The plan was fixed for each of them, and a second
+review of the fixed plan, done the same way, found S1 to S3.
+
+In the last column, names in code font are runs of the testbench, and the others
+are stages of the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The router holds ``rtr_out_ready`` low for 6 cycles while
+       ``ls_req_valid`` stays high. Ten requests meet five pipeline registers
+       and five are lost. Gating ``ls_req_ready`` with ``rtr_out_ready`` in the
+       same cycle needs about 636 ps against 443 ps, and with ``ls_rsp_ready``
+       about 968 ps against 941 ps.
+     - serious
+     - ``ls_req_ready`` from a register at the east edge, driven by credits for
+       an 8-entry output FIFO at the west edge and for the fault buffer (sized
+       by S3). The SRAM is read only when the entry stage will take the result.
+     - ``contention`` (``rtr_out_ready`` and ``ls_rsp_ready`` held low for long
+       random stretches, no request lost or duplicated)
+   * - R2
+     - With each port's expected sequence number kept at the west edge, the
+       merge loop runs 335 um east to the slices, through compare, gating,
+       clamp and an 8-way OR, and 340 um back west to the skid multiplexer,
+       about 943 ps with derate and uncertainty. A register on either leg gives
+       one reply every 2 to 3 cycles, short of one a cycle to one address.
+     - serious
+     - A copy of each port's expected sequence number beside every slice,
+       advanced by delivery pulses ORed along the spine. The reply data path may
+       be registered freely.
+     - ``same_address`` and ``workload`` (``same_address_per_cycle`` and
+       ``atomics_per_cycle``), and placement of the top (the merge loop's
+       timing named in the run record)
+   * - R3
+     - At 380 x 190 um the spine was 50 um high, with 1,366 usable M4 and M6
+       tracks for about 1,250 long nets, and the west strip 6 um wide, with 384
+       vertical tracks and 1,140 um2 for about 1,500 router-port flip-flops.
+     - serious
+     - A spine of 70 um from the track count, a west strip of about 35 um, and
+       an outline of about 360 x 180 um derived from them.
+     - Global route of the top (congestion map of the first placed floorplan,
+       no overflow in the spine)
+   * - R4
+     - The slice flip-flops reset synchronously, but the slice clock stayed
+       gated while the clamps were set. The wake-up reset saw no edge, and
+       opening the clamps put power-up values on bank writes and replies.
+     - serious
+     - The top runs the slice clocks with the clamps set, holds the slice reset
+       for 8 cycles and opens the clamps one cycle after it ends. ``rst_n`` sets
+       the clamps and follows the same sequence.
+     - Four-state power-cut simulation (every slice flip-flop unknown, not
+       only the outputs, ending with correct replies and no unknown block
+       output), and ``sleep``
+   * - R5
+     - Sleep stopped dispatch but not acceptance. A request accepted after it
+       could never be dispatched, so either ``pwr_sleep_ack`` never rose or
+       VDD_SW went off with the request inside.
+     - serious
+     - The synchronized sleep request drops every router ready at once,
+       dispatch goes on, the outstanding count runs from acceptance to delivery,
+       and the clamps are set when it reaches zero.
+     - ``sleep`` (sleep requested while all four ports present a request every
+       cycle, every accepted request answered before ``pwr_sleep_ack``)
+   * - R6
+     - A separate slice-reset port, pulsed in mid-traffic, lost the queued
+       requests while the top kept their sequence numbers and credits, and
+       every port stopped for good.
+     - serious
+     - The port is removed. The slices are reset only by ``rst_n`` and by the
+       top's wake-up sequence.
+     - ``resets`` (``rst_n`` and ``rrst_n`` each alone in mid-traffic, with an
+       access in the first cycle after each ends), and ``sleep`` (a sleep and
+       wake-up in mid-workload)
+   * - R7
+     - The clamp register sat on a top scan chain. Whenever it held 1 during
+       shift, all sixteen slice ``scan_out`` bits read 0 and a flush failed on
+       every slice chain.
+     - serious
+     - The clamp enable is the clamp register ANDed with the inverse of
+       ``test_mode``.
+     - Scan shift simulation (every chain flushed on the final netlist, the
+       slice chains through the clamps)
+   * - R8
+     - The kit's model of ``fakeram_256x128`` writes ``wd_in`` ORed with the
+       stored word, so the invalidation sweep leaves every entry unknown and a
+       rewritten base reads back ORed. It also drives ``rd_out`` unknown after
+       any edge without ``ce_in``.
+     - moderate
+     - The project's own model of the macro with plain writes, named as the
+       macro's model for sign-off, the testbench and the simulator. The entry
+       register loads only in the cycle after an enabled read.
+     - ``regport`` (an entry rewritten with fewer bits set, then a translation
+       through it)
+   * - R9
+     - A write that left in cycle N was taken as seen by a read leaving in
+       N+1. A bank whose write path is one stage longer loses an increment.
+     - moderate
+     - The bank must show a write to reads that leave two or more cycles later.
+       Forwarding covers the window, and the testbench's bank model answers old
+       or new data at random inside it.
+     - ``same_address`` (random same-address streams on the random-window bank
+       model), and protocol models (the cycle model with both answers)
+   * - R10
+     - The outstanding count changes about five times per ``rclk`` period and
+       was readable as a raw value, so a read across 0x7F to 0x80 can return
+       0xFF.
+     - moderate
+     - ``clk``-side status is read as a snapshot through the synchronized
+       handshake.
+     - ``regport`` (status reads under traffic, checked against the reference
+       model)
+   * - R11
+     - Port 0 spreads over all banks and holds ``rtr0_rsp_ready`` low. Within
+       about 8 cycles every slice's head reply is for port 0, and ports 1 to 3
+       stop.
+     - moderate
+     - None. Accepted as the design's behaviour and stated in the interface
+       specification. The throughput figures are measured with every reply port
+       ready.
+     - ``contention`` (one port held not ready for a long stretch and then
+       released, with no loss, order kept and every port resuming)
+   * - R12
+     - ``rst_n`` alone. Software writes entry 200 about 100 ns after the
+       release, the write lands during the 256-cycle invalidation sweep, and the
+       sweep then overwrites it invalid although it was acknowledged.
+     - moderate
+     - Table commands wait for the sweep to end, and a table-ready status bit
+       shows when it has.
+     - ``resets`` (a table write in the first ``rclk`` cycle after ``rst_n``
+       ends, then a translation through that entry)
+   * - R13
+     - An itemized count of the planned slice gives about 3,300 flip-flops and
+       10,000 to 13,000 cells (2,000 to 2,400 um2), about half the 22,000-cell
+       estimate. ``REPLY_DEPTH`` moves it by only about 1,400 cells over its
+       range, and the 81 x 66 um slice would sit near 38% utilization.
+     - moderate
+     - The first floorplan uses the itemized size, about 70 x 52 um. The first
+       synthesis settles it, ``REPLY_DEPTH`` is set to come nearest the
+       estimate, and the shortfall is recorded without added logic.
+     - First synthesis (cell count of each level in the run table)
+   * - R14
+     - Four ports rotating over eight banks run each slice at half rate. Four
+       ports fixed on the four north banks is legal, and it runs slices 0 to 3
+       at one operation a cycle under two bump rows.
+     - moderate
+     - The power workload uses the fixed north-row pattern, with slice 0 as the
+       slice level's named instance.
+     - Signoff power and IR (both levels, with that workload and the bump
+       positions as sources)
+   * - S1
+     - ``rrst_n`` during a table write. The staging words and the command are
+       cleared on ``rclk`` while the ``clk`` side still waits to write, so it
+       writes zeros, a mix of old and new words, or another entry.
+     - serious
+     - The staging words, the entry number and the command type have no reset.
+       After ``rrst_n`` the port changes nothing and takes no command until the
+       ``clk`` side has finished and its synchronized acknowledge is low.
+     - ``resets`` (``rrst_n`` during a table write)
+   * - S2
+     - Resets asserted asynchronously reach synchronous-reset flip-flops, so
+       part of the logic can be in reset a cycle before the rest. The
+       translated-request FIFO's pointer is reset before its count and presents
+       a stale entry, and assertion can also be metastable, while static timing
+       covers only the release.
+     - serious
+     - Each reset synchronizer's output passes two further flip-flops without
+       reset, and every synchronous reset is driven from the last of them.
+     - ``resets`` (``rst_n`` in mid-traffic, ``rtr_out`` checked for stale or
+       duplicated requests), and placement of the top (the reset tree timed as
+       ordinary paths)
+   * - S3
+     - A 2-entry fault buffer either halves translation throughput (a credit
+       taken at acceptance and given back at edge 3 is out for 4 cycles, and 2
+       entries allow 2 requests in 4 cycles) or loses fault replies (ready
+       following occupancy, with a fault every cycle and ``ls_rsp_ready``
+       low).
+     - serious
+     - An 8-entry fault buffer, an entry reserved at acceptance and released
+       when the check passes or the fault reply has left.
+     - ``workload`` (``translations_per_cycle``), and ``contention`` (a fault
+       every cycle with ``ls_rsp_ready`` low)

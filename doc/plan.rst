@@ -1,0 +1,735 @@
+Pincoya-AMO design plan
+=======================
+
+Pincoya-AMO is the global-address translation and remote atomic unit of one
+compute tile of a 128-tile accelerator, built in ASAP7 at 1.0625 GHz (941 ps). It
+executes load, store and atomic requests from four router ports on the tile's eight
+local-store banks, at four atomics a cycle across banks and one a cycle to a single
+word. It also translates the tile's own load-store requests into router requests
+through a 256-entry segment table held in one SRAM macro. A register port on its
+own clock reaches the table and the status. The atomic slices run on a switched
+supply, which the chip turns off while the tile carries no remote traffic.
+
+What is seen at the ports and registers is specified in the Pincoya-AMO interface
+specification and is not repeated here. Cycle numbers in this plan count rising
+edges of ``clk`` from the edge that accepts a request at its port.
+
+Levels and supplies
+-------------------
+
+The block has two levels. The slice is hardened once and placed eight times, and
+slice ``k`` serves local-store bank ``k``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Instances
+     - Supply
+     - Contents
+   * - ``pincoya_amo``
+     - top
+     - VDD
+     - Router port stages, dispatch, reply merge, translation pipeline with the
+       segment table, register port (``rclk``), power control, reset synchronizers,
+       slice clock gates and isolation clamps
+   * - ``amo_slice``
+     - ``u_slice0`` to ``u_slice7``
+     - VDD_SW
+     - Request queue, issue with same-address hazard detection and forwarding,
+       64-bit ALU, reply buffer of ``REPLY_DEPTH`` entries, bank port registers
+
+VSS is common to both levels. Every slice output passes an ``iso_clamp`` AND cell
+in the top, placed at the slice pin. That is 186 clamps a slice (1 queue credit, 85
+reply bits, 98 bank bits and 2 scan outputs) and 1,488 in all. Slice inputs need no
+clamp because the side that loses its supply is the receiving one.
+
+The segment table is the kit macro ``fakeram_256x128`` (256 words of 128 bits, one
+port), instantiated only inside the wrapper ``segment_ram``. The kit's model of
+the macro ORs each write into the stored word. The project therefore keeps its own
+model of the macro, with plain writes and ``rd_out`` unknown after a cycle without
+``ce_in``, and names it as the macro's model for the testbench, the simulator and
+sign-off.
+
+Request path
+------------
+
+A router request crosses the block as follows. The west strip, the spine and the
+slice positions are described under `Floorplan`_.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Place
+     - Action
+   * - 0
+     - West strip
+     - The request is registered at its port.
+   * - 1
+     - West end of the spine
+     - Dispatch. For each slice, a round-robin choice among the ports whose head
+       request selects it (offset bits 5:3), if the slice has a queue credit. The
+       grant gives the request its port's next 5-bit sequence number.
+   * - 2
+     - Slice
+     - The request is written into the slice's 4-entry request queue.
+   * - 3
+     - Slice
+     - The queue head (bypassed when the queue is empty) is compared with every
+       in-flight word address, a reply slot is reserved, and the read address and
+       enable leave the slice.
+   * - 6
+     - Slice
+     - Bank read data is captured at the slice input, three cycles after the
+       address left.
+   * - 7
+     - Slice
+     - Forward select and ALU. The result is registered, the bank write leaves the
+       slice and the reply is written into the reply buffer.
+   * - 8
+     - Spine, beside the slice
+     - Merge. The slice's head reply is popped onto its port's westbound bus if it
+       carries the sequence number that the port expects next.
+   * - 9
+     - Spine
+     - The reply is registered on the westbound bus.
+   * - 10
+     - West strip
+     - The reply is registered in the port's output stage and
+       ``rtr{p}_rsp_valid`` rises.
+
+The uncontended latency is therefore 10 cycles against the specification's 13.
+Misaligned and unsupported requests take the same path, skip the bank read and
+write, and are answered in order with their error status.
+
+Forwarding
+~~~~~~~~~~
+
+The bank shows a write to every read that leaves the slice two or more cycles
+after the write (see the interface specification, Bank ports). A read that leaves
+in the same or the next cycle may see either value, and the testbench's bank model
+picks one at random. An operation that issues at edge ``t`` therefore forwards from
+every older operation whose write left less than two cycles before its read, or
+has not left yet. A write leaves four cycles after its operation issues, so these
+are the operations issued at ``t-1`` to ``t-5``. The word addresses are compared at
+issue, the youngest match wins, and at edge ``t+4`` the ALU takes that match's
+result in place of the bank data.
+
+The result of the operation issued at ``t-1`` is registered at edge ``t+3``, so the
+critical forward runs from the result register to the next operation's ALU input
+in one cycle, and back-to-back operations on one word never stall. The four older
+results are kept in a short history with their word addresses. Issue stalls only
+when no reply slot is free.
+
+The ALU covers the operations of the interface specification (Operations). Signed
+and unsigned minimum and maximum share one 64-bit magnitude comparator, with both
+operands' sign bits inverted for the signed forms.
+
+Reply merge
+~~~~~~~~~~~
+
+Beside every slice the top keeps a copy of each port's expected sequence number.
+A pop raises a delivery pulse for its port, the pulses of the eight slices are
+ORed along the spine, and every copy advances at the edge of the pop. A slice
+drives a port's westbound bus only when its head reply carries the sequence number
+that the port expects next. Only one slice can hold that reply, so the eight
+slices' buses are combined by OR. The reply data path may take further registers
+along the spine if the floorplan needs them, each adding a cycle of latency.
+
+When ``rtr{p}_rsp_ready`` falls, the port's output stage registers a stop and
+sends it east to the slices, where it blocks the port's pops. A skid buffer in the
+output stage takes every reply that was popped before the stop arrived.
+
+Loops
+-----
+
+Three loops set the throughput. Each must close in the cycles given, and no
+transport register may be added inside them. A loop of ``n`` cycles keeps ``n``
+credits or slots busy at one transfer a cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Loop
+     - Path
+     - Cycles
+     - Sustains
+   * - Queue credit
+     - Credit taken at dispatch (edge 1), entry popped at issue (edge 3), credit
+       registered in the slice and counted at the dispatcher at edge 4, taken
+       again by a dispatch at edge 5
+     - 4
+     - One request a cycle into one slice with 4 queue entries
+   * - Reply slot
+     - Slot reserved at issue (edge 3), freed by the pop (edge 8), counted free by
+       the issue at edge 9. The limit is 7, which leaves room to register the pop
+       inside the slice.
+     - 6
+     - One atomic a cycle to one word with ``REPLY_DEPTH`` = 8
+   * - Merge
+     - Compare of the head with the port's copy, OR of the delivery pulses along
+       the spine, increment of every copy
+     - 1
+     - One reply a cycle on each port
+
+Ordering and deadlock
+---------------------
+
+Only the head of a port's input buffer is dispatched, so each port's requests are
+dispatched in acceptance order and take its sequence numbers in that order. Each
+slice receives its requests in dispatch order and issues and completes them in
+order, and the merge delivers each port's replies in sequence order. A port allows
+at most 32 outstanding requests, counted from acceptance to the transfer of the
+reply, so the 5-bit sequence numbers of its outstanding requests are all
+different.
+
+Freedom from deadlock rests on reserving the reply slot at issue, never at
+dispatch. Take the oldest undelivered request in dispatch order. Every request
+dispatched before it has been delivered, so it stands at the head of its slice,
+its slice's reply buffer holds nothing older and has a free slot, and its sequence
+number is the one that its port expects. It issues, completes in fixed time and is
+popped as soon as its port's reply ready allows. Requests can therefore be held
+up for good only by a reply port that stays not ready, and they resume when it
+rises. While one port's reply ready is low, its replies can fill the reply
+buffers and stall the other ports. The throughput figures hold with every reply
+port ready.
+
+The ordering rules are model-checked before the slice and merge RTL is written.
+A message model of two ports and two slices (dispatch order, reply slots reserved
+at issue, the merge with per-slice copies of the expected sequence, reply
+backpressure and sleep entry) checks order, that every request is answered, and
+that nothing deadlocks. A cycle model of one slice (queue, issue, the three-cycle
+bank with either answer inside its window, forwarding and write) checks that the
+returned and final values equal a serial execution.
+
+Translation
+-----------
+
+A load-store request crosses the block from east to west as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Place
+     - Action
+   * - 0
+     - East column
+     - The request is registered at the port. One entry of the output FIFO and
+       one of the fault buffer are reserved for it.
+   * - 1
+     - East end of the spine
+     - The segment table is read at ``ls_req_segment``.
+   * - 2
+     - Beside the SRAM pins
+     - The entry is registered. This register loads only in the cycle after an
+       enabled read, because the macro's read data is valid only then.
+   * - 3
+     - East end of the spine
+     - Valid, permission and bounds checks in the order of the interface
+       specification (Translation), and the 56-bit sum of base and offset. The
+       result is registered, and the request gives back the reservation that it
+       does not need.
+   * - 4
+     - Spine, or east column
+     - A passing request is carried west across the spine into a transport
+       register. A fault is written into the fault buffer and ``ls_rsp_valid``
+       rises.
+   * - 5
+     - West end of the spine
+     - The passing request is written into the output FIFO, whose head register
+       in the west strip drives ``rtr_out``, and ``rtr_out_valid`` rises.
+
+Because every accepted request already owns a place in both buffers, the pipeline
+never stalls, and the SRAM is read for every accepted request.
+
+``ls_req_ready`` is a register at the east edge, driven by two credit counts.
+Neither ready input can reach it within a cycle. Gating it with ``rtr_out_ready``
+would take about 636 ps against the 443 ps left after the load-store budget, and
+with ``ls_rsp_ready`` about 968 ps against the 941 ps period. The register is set
+for the next edge only while both counts, less any acceptance at this edge, are at
+least one. Pops are registered where they happen before they are counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Credit
+     - Entries
+     - Taken
+     - Given back
+     - Loop
+   * - Output FIFO
+     - 8
+     - At acceptance (edge 0)
+     - At edge 3 by a fault. Otherwise when the request leaves ``rtr_out`` (edge 6
+       at the earliest), registered at the west edge and counted at the east at
+       edge 7.
+     - 4 or 8 cycles
+   * - Fault buffer
+     - 8
+     - At acceptance (edge 0)
+     - At edge 3 by a passing request. Otherwise when the fault leaves ``ls_rsp``
+       (edge 5 at the earliest), registered and counted at edge 6.
+     - 4 or 7 cycles
+
+A credit counted back at edge 7 is taken again at edge 8 at the earliest, so eight
+FIFO entries sustain one translation a cycle when every request passes. The fault
+buffer's 7-cycle loop sustains a fault every cycle in the same way.
+``ls_req_ready`` is also low for one acceptance edge whenever a table command
+claims the SRAM, and throughout the invalidation sweep after ``rst_n``, which
+writes one entry a cycle for 256 cycles.
+
+Register port
+-------------
+
+The register port runs on ``rclk`` at the east end. The staging words, the last
+command and the ID are answered on ``rclk`` alone. A ``COMMAND`` write and a
+``STATUS`` read cross to ``clk`` by a four-phase handshake:
+
+1. The ``rclk`` side raises its request. For a command it first lets the
+   command fields settle for two cycles.
+2. The ``clk`` side sees the request through a two-flop synchronizer
+   (``sync_bit``) and raises a busy flag. It then claims the SRAM for one cycle
+   between lookups, or takes the status snapshot, and raises its acknowledge. A
+   command that the ``clk`` side has taken is always finished.
+3. The ``rclk`` side sees the acknowledge through its own synchronizer, copies
+   the entry read back into the staging words or the snapshot into
+   ``reg_rdata``, raises ``reg_ack`` and drops its request.
+4. The ``clk`` side drops its acknowledge and busy flag.
+
+Every multi-bit value crosses while the handshake holds it stable and is never
+sampled while it changes. The ``clk`` side reads the staging words while its busy
+flag is high, when the ``rclk`` side cannot change them, and it holds the entry
+read back and the status snapshot until the request falls. The ``clk`` side
+answers the level of the synchronized request, so an access that waits through
+``rst_n`` or the sweep is carried out once they have ended.
+
+The staging words, the entry number and the command type have no reset. After
+``rrst_n`` the port takes no access until every flag from the ``clk`` side
+(acknowledge and busy) has fallen, so a command taken before the reset finishes
+with the data that it was given. Outside its own reset, the ``clk`` side takes a
+request within three ``clk`` cycles of its rising, and ``rrst_n`` lasts at least
+eight ``rclk`` cycles (see the interface specification, Clocks and resets), so
+the busy flag has crossed back before the port leaves reset.
+
+Power control
+-------------
+
+The top's power control runs on ``clk`` and takes ``pwr_sleep_req`` through a
+``sync_bit``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Begins when
+     - Action
+   * - Drain
+     - The synchronized ``pwr_sleep_req`` rises
+     - Every ``rtr{p}_req_ready`` falls at the same edge. Dispatch and replies go
+       on.
+   * - Sleep
+     - No request is outstanding on any port
+     - The clamp register is set, the slice clocks stop and ``pwr_sleep_ack``
+       rises. The chip may then switch VDD_SW off. Translation and the register
+       port keep working.
+   * - Wake, clocks
+     - The chip has restored VDD_SW and the synchronized ``pwr_sleep_req`` falls
+     - The slice clocks run with the clamps still set.
+   * - Wake, reset
+     - One cycle later
+     - The slice reset is held for 8 cycles.
+   * - Wake, release
+     - One cycle after the slice reset ends
+     - The clamps open, ``pwr_sleep_ack`` falls and the router ready signals
+       rise.
+
+``rst_n`` sets the clamp register and starts the sequence at the slice reset, with
+the slice clocks running. If ``pwr_sleep_req`` is then high, the clocks stop
+after the reset and ``pwr_sleep_ack`` rises. The slice clocks never stop while a
+slice is in reset, because the slices' flip-flops reset synchronously. No router
+request is accepted while the clamps are set or any slice is in reset. The top's
+queue credits return to four a slice with every slice reset. The expected-sequence
+copies are on VDD and keep their values through sleep, and those values stay
+correct because nothing is outstanding.
+
+The clamp enable is the clamp register ANDed with the inverse of ``test_mode``, so
+scan shifts through open clamps. In the ``slices_off`` mode the clamp register's
+output is held at 1 by case analysis.
+
+Clocks, resets and test
+-----------------------
+
+Clocks
+~~~~~~
+
+``clk`` enters at the southwest corner and runs on a balanced trunk north through
+the west strip to the spine and east along it. The trunk feeds the top's
+registers and, through each slice's clock gate in the top, the slice clock pin at
+the middle of the slice's spine-facing edge. Each slice's own tree is built inside
+the partition, with its buffers on VDD_SW. The trunk and the slice clock gates are
+on VDD. The top's registers are balanced to the slices' registers, not to the
+slice pins. The insertion delay and skew limits and their split between the
+levels are given under `Budgets`_.
+
+``rclk`` reaches only the register port, at the east end. In scan shift both clock
+ports run at 100 MHz. The top has three modes (``func``, ``slices_off`` and
+``shift``) and the slice two (``func`` and ``shift``).
+
+Resets
+~~~~~~
+
+Each reset pin enters a ``reset_sync``. The pin clears its first two flip-flops
+asynchronously, and they release two edges after the pin rises. Two further
+flip-flops without reset follow them, so assertion as well as release is timed
+from a clock edge and every flip-flop of the domain takes the reset in the same
+cycle. The synchronizer's output falls at the second edge after the pin falls and
+rises at the fourth edge after the pin rises. Every synchronous reset of the
+domain is driven from the last flip-flop, and the reset tree is timed as an
+ordinary synchronous path. ``test_mode`` bypasses the first two flip-flops, so
+that scan controls the reset from the pin.
+
+All other flip-flops reset synchronously, because the kit's scan flip-flops have
+no asynchronous reset. The slices' reset is a registered output of the top's power
+control, not a synchronizer output.
+
+Test
+~~~~
+
+Scan is full, with muxed scan flip-flops swapped in after the floorplan and the
+chains stitched by location after a first global placement. There are 19 chains.
+Chains ``2k`` and ``2k+1`` run in slice ``k`` (16 chains), chains 16 and 17 through
+the top's ``clk`` flip-flops, and chain 18 through its ``rclk`` flip-flops. No
+chain crosses a clock or power domain. The slice chains leave through clamps,
+which ``test_mode`` opens. A slice chain holds about 1,650 flip-flops, half of the
+slice's itemized count.
+
+Clock gates
+~~~~~~~~~~~
+
+The clock gates are the kit's ICG behind the wrapper ``clock_gate``, with the test
+enable driven by ``scan_en``. They gate every reply-buffer, request-queue and
+output FIFO entry, each translation stage, and each slice's clock. The slice clock
+gates sit in the top at the slice clock pins.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle. A spine runs east-west through its middle and
+holds the top's logic. Four slices sit above it and four below it, with a channel
+between neighbours. The north slices 0 to 3 are placed unmirrored from west to
+east, and the south slices 4 to 7 are mirrored about the x axis (MX) in the same
+order, so that every slice has its inner edge against the spine and its bank
+pins toward its own die edge. A west strip holds the router port stages, and an east
+column holds the SRAM and the load-store and register ports. Thin strips along
+the north and south edges hold the bank-port clamps.
+
+Sizes
+~~~~~
+
+Every figure in this table is a first estimate, and the first synthesis replaces
+it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - First estimate
+     - Basis
+   * - Spine height
+     - 70 um
+     - About 1,250 long nets run along the spine (684 request wires east, 312
+       reply and 208 translated-request wires west, with credits, delivery
+       pulses and stops). They use M4 and M6 only, since M2 is too resistive and
+       carries the rails. M4 at 48 nm and M6 at 64 nm pitch give 20.8 + 15.6 =
+       36.5 tracks per um, of which about 26 remain after the two rails' via
+       stacks and pin access. With the long nets on at most 70% of them, the
+       rest left to the spine's own logic and its connections to the slice pins,
+       1,250 / (26 x 0.7) = 69 um, rounded to 70 um.
+   * - Slice cell area
+     - 2,000 to 2,400 um2
+     - Itemized below.
+   * - Slice outline
+     - 70 x 52 um (3,640 um2)
+     - At 58% utilization the itemized area needs 2,000 / 0.58 = 3,450 to
+       2,400 / 0.58 = 4,140 um2. The outline holds 3,640 x 0.58 = 2,110 um2 of
+       cells, the lower part of the range. Its aspect follows from the 2:1
+       die. With the other widths fixed, the die is 2:1 when the slice's width
+       is its height plus about 18 um.
+   * - West strip
+     - 35 um
+     - About 1,500 router-port flip-flops (the ports' input and output
+       registers), at 1,500 x 0.365 = 547 um2 of scan flip-flops and as much
+       again for multiplexers and buffers, need 1,094 / 0.58 = 1,890 um2. Kept
+       within the 70 um of the spine band beside their pins, they take 27 um. A
+       further 8 um carries the vertical wiring (the clock trunk from the
+       southwest corner and any router pins beyond the band) and is the channel
+       to slices 0 and 4.
+   * - East column
+     - 26 um
+     - The SRAM, 16.72 x 84 um, is unrotated with its pin edge facing the
+       translation logic in the spine. 16.72 um, a 2 um halo on each side and
+       5 um beside the pin edge for the entry register make 25.7 um. The
+       load-store port sits in the column north of the SRAM, and the register
+       port, power control and test logic south of it.
+   * - Edge strips
+     - 4 um
+     - A slice's 98 bank output clamps and 64 read-data buffers take about
+       98 x 0.087 + 64 x 0.058 = 12 um2 of the 280 um2 of strip beside it. The
+       height is set by placing each clamp under its pin with rows to spare, not
+       by area, and 14 rows of 0.27 um are rounded up to 4 um.
+   * - Channels
+     - 8 um (12 at most)
+     - A 2 um keep-out on each slice side and 4 um of top rows for the clamp
+       enable and scan buffers and the VDD via stacks down to the edge strips.
+   * - Die
+     - 365 x 182 um (2.0:1)
+     - Width 35 + 4 x 70 + 3 x 8 + 26 = 365 um, height 4 + 52 + 70 + 52 + 4 =
+       182 um, about 360 x 180 um.
+
+North slice ``k`` starts ``k`` slice widths and ``k`` channels east of the west
+strip, above the spine, and south slice ``k + 4`` lies below it in the same
+column.
+
+The slice's cell area is itemized from its planned registers. The scan flip-flop
+(SDFH) takes 1.35 x 0.27 = 0.365 um2. The rest of the logic (load-enable
+multiplexers, the reply buffer's read multiplexer, the ALU with its comparator,
+the address compares and the forwarding multiplexers) is estimated at 7,000 to
+10,000 cells of about 0.12 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Bits
+     - Flip-flops
+   * - Request queue
+     - 4 x 169
+     - 676
+   * - Stages from issue to ALU (edges 3 to 6)
+     - 4 x 169
+     - 676
+   * - Bank read data
+     - 64
+     - 64
+   * - Bank outputs, result register included
+     - 17 + 81
+     - 98
+   * - Forwarding history
+     - 4 x (64 + 16)
+     - 320
+   * - Reply buffer, ``REPLY_DEPTH`` = 16
+     - 16 x 84
+     - 1,344
+   * - Pointers, counts and valid bits
+     -
+     - about 100
+   * - Total
+     -
+     - about 3,300
+
+The flip-flops take 3,300 x 0.365 = 1,200 um2 and the other cells 840 to
+1,200 um2, so the slice has 10,000 to 13,000 cells in 2,000 to 2,400 um2.
+``REPLY_DEPTH`` moves the reply buffer by 84 flip-flops an entry, 1,344 over its
+range of 8 to 24.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Count
+     - Layers
+   * - West
+     - ``rtr{p}_req_*``, ``rtr{p}_rsp_*`` and ``rtr_out_*`` on the spine band,
+       ``clk`` and ``rst_n`` at the south end
+     - 1,192 + 2
+     - M4, M6
+   * - North
+     - ``bk0`` to ``bk3``, each over its slice
+     - 4 x 162
+     - M5, M7
+   * - South
+     - ``bk4`` to ``bk7``, each under its slice
+     - 4 x 162
+     - M5, M7
+   * - East
+     - ``ls_*`` (224) north of the SRAM, then ``reg_*`` (79), ``pwr_*`` (2),
+       ``rclk``, ``rrst_n``, ``scan_en``, ``test_mode``, ``scan_in`` and
+       ``scan_out`` (42) south of it
+     - 347
+     - M4, M6
+
+On every second track of M4 and M6 the west edge takes 18.2 pins per um, so the
+1,192 router pins need 1,192 / 18.2 = 65 um and fit beside the spine band. The
+slice has its 162 bank pins on its outer edge and its other 264 pins, the clock
+at the middle, on its spine-facing edge, all on M5.
+
+Routing and supplies
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Signal layers
+     - Supply
+   * - ``amo_slice``
+     - M1 to M6
+     - VDD_SW and VSS pins on M6 straps
+   * - ``pincoya_amo``
+     - M1 to M7, and M7 only over the slices
+     - Grid on M8 and M9, bumps on M9
+
+A 40 um bump array sits on M9. The row over the spine carries VDD and VSS, and
+the other rows carry VDD_SW and VSS, alternating along each row. VDD reaches the
+edge strips and channels by M8 and M9 straps that cross the slices. Sign-off takes
+the bump positions as the power sources, never whole straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - First estimate
+     - Basis
+   * - Bump columns
+     - 9, at x = 22.5 to 342.5 um
+     - 365 / 40 = 9.1, centred on the die
+   * - Bump rows
+     - 5, at y = 11, 51, 91, 131 and 171 um
+     - Middle row on the spine's centre line (182 / 2 = 91), others 40 and 80 um
+       from it. Each row of slices lies under two bump rows.
+   * - Spine row
+     - 9 bumps, 5 VDD and 4 VSS
+     - Alternating
+   * - Slice rows
+     - 36 bumps, 18 VDD_SW and 18 VSS
+     - Four rows of 9, alternating
+
+Budgets
+-------
+
+Timing
+~~~~~~
+
+Setup is closed at SS (0.63 V, 100 C) and hold at the slow and fast corners,
+with the uncertainty and derates below.
+Long paths are fixed in the RTL until placed timing, with scan, clock gates,
+derates and uncertainty, is within 5% of the period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Basis
+   * - ``clk`` period
+     - 941 ps
+     - 1 / 1.0625 GHz
+   * - Uncertainty
+     - 28 ps setup, 8 ps hold
+     - Specification
+   * - Derate
+     - 5%
+     - Specification
+   * - Register-to-register path
+     - about 870 ps
+     - (941 - 28) / 1.05, less the clock derate on the unshared part of the
+       clock path
+   * - RTL closure margin
+     - 47 ps
+     - 5% of 941 ps
+   * - ``rclk`` period
+     - 5 ns
+     - Asynchronous to ``clk``
+   * - Scan shift period
+     - 10 ns
+     - Both clocks
+
+The same-address forward, the tightest loop in the slice, is about 830 ps at SS
+with regular-threshold cells, and low-threshold cells are budgeted for it.
+
+The port budgets count from the edge at the neighbour's register, whose clock has
+the same insertion delay. The block keeps the period less the budget and the
+setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Budget outside
+     - Left inside
+   * - Router (``rtr*``)
+     - 376 ps
+     - 941 - 376 - 28 = 537 ps
+   * - Load-store (``ls_*``)
+     - 470 ps
+     - 941 - 470 - 28 = 443 ps
+   * - Banks (``bk*``)
+     - 330 ps
+     - 941 - 330 - 28 = 583 ps
+   * - Register port (``reg_*``, ``rclk``)
+     - 2,500 ps
+     - 5,000 - 2,500 - 28 = 2,472 ps
+
+Clock tree
+~~~~~~~~~~
+
+Insertion delay from ``clk`` to every ``clk`` register and to the SRAM clock pin
+is at most 595 ps at every corner, to match the neighbouring tiles, and the skew
+across both levels is at most 100 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Budget
+   * - Slice tree, slice clock pin to slice registers
+     - 250 ps
+   * - Trunk, ``clk`` pin to slice clock pins, slice clock gates included
+     - 300 ps
+   * - Margin
+     - 45 ps
+   * - Total, the insertion delay limit
+     - 250 + 300 + 45 = 595 ps
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Static IR drop is limited to 3% on VDD and on VDD_SW at 1.25 times peak power.
+The drop scales with the current, so that is 3% / 1.25 = 2.4% at peak. The drops
+of the two levels add, and the limit is split 0.4% for the slice and 2.0% for the
+top. The SRAM counts 2.5 mW.
+
+The sign-off workload is the peak load at its worst legal placement. Each router
+port sends random-operand fetch-and-add and compare-swap to one fixed bank of the
+north row, so slices 0 to 3 each run one operation a cycle, and the load-store
+port adds one translation a cycle. Slice 0 is the slice level's named instance.
+Sign-off counts every slice copy at that instance's power, which overstates the
+top's VDD_SW current.
+
+Cells
+~~~~~
+
+SLVT cells are at most 25% of the cells at each level and in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+   * - ``amo_slice``
+     - 22,000 cells
+   * - ``pincoya_amo``
+     - 17,000 cells
+   * - Block
+     - 8 x 22,000 + 17,000 = 193,000 cells
+
+The first synthesis counts both levels, and ``REPLY_DEPTH`` is then set within 8
+to 24 to come nearest the slice estimate. The itemized slice is expected to fall
+short even at 24, where it gains 8 x 84 = 672 flip-flops over the planned 16. The
+shortfall is recorded, and no logic is added to reach a size.
