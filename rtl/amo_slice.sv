@@ -35,8 +35,273 @@ module amo_slice #(
 
   // test
   input  logic         scan_en,
+  // verilator lint_off UNUSEDSIGNAL
+  // scan is stitched into the netlist after the floorplan
   input  logic [1:0]   scan_in,
+  // verilator lint_on UNUSEDSIGNAL
   output logic [1:0]   scan_out
 );
+
+  import amo_pkg::*;
+
+  localparam int SLOT_BITS = $clog2(REPLY_DEPTH);
+  localparam int REQUEST_BITS = 2 + 5 + 11 + 16 + 3 + 4 + 64 + 64;
+  localparam int REPLY_BITS = 2 + 5 + 11 + 2 + 64;
+
+  // operation carried from issue to the ALU
+  typedef struct packed {
+    logic [1:0]           port;
+    logic [4:0]           seq;
+    logic [10:0]          tag;
+    logic [SLOT_BITS-1:0] slot;
+    logic [1:0]           status;
+    logic [15:0]          word;
+    logic                 writes;
+    logic                 op_keep;
+    logic                 op_take_a;
+    logic                 op_add;
+    logic                 op_cas;
+    logic                 op_and;
+    logic                 op_or;
+    logic                 op_xor;
+    logic                 op_min;
+    logic                 op_max;
+    logic                 op_signed;
+    logic [63:0]          operand_a;
+    logic [63:0]          operand_b;
+  } operation_t;
+
+  // request queue
+  logic [REQUEST_BITS-1:0] request_in;
+  logic [REQUEST_BITS-1:0] head_request;
+  logic                    head_valid;
+  logic [1:0]              head_port;
+  logic [4:0]              head_seq;
+  logic [10:0]             head_tag;
+  logic [15:0]             head_word;
+  logic [2:0]              head_byte;
+  logic [3:0]              head_opcode;
+  logic [63:0]             head_operand_a;
+  logic [63:0]             head_operand_b;
+
+  // issue
+  logic                    slot_available;
+  logic [SLOT_BITS-1:0]    reserve_slot;
+  logic                    issue;
+  logic                    misaligned;
+  logic                    bad_opcode;
+  logic                    error;
+  operation_t              issue_operation;
+  logic                    issue_forward_previous;
+  logic [4:0]              issue_capture_select;
+  logic [15:0]             older_word [1:5];
+
+  // pipeline, stage 1 loaded at issue and stage 4 with the bank data
+  logic [4:1]              stage_valid;
+  logic [4:1]              stage_live;
+  operation_t              stage [1:4];
+  logic [3:1]              forward_previous;
+  logic [4:0]              capture_select [1:3];
+  logic [63:0]             captured_old;
+
+  // ALU and result
+  logic [63:0]             old_value;
+  logic [63:0]             new_value;
+  logic                    cas_equal;
+  logic [63:0]             result_value;
+  logic [63:0]             forward_value;
+  logic [15:0]             result_word;
+  logic                    result_live;
+  logic [63:0]             history [1:3];
+  logic [63:0]             reply_value;
+  logic [REPLY_BITS-1:0]   reply_in;
+  logic [REPLY_BITS-1:0]   reply_head;
+
+  // request queue
+  assign request_in = {req_port, req_seq, req_tag, req_word, req_byte, req_opcode, req_operand_a, req_operand_b};
+
+  slice_queue #(
+    .WIDTH(REQUEST_BITS)
+  ) u_queue (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .push(req_valid),
+    .push_data(request_in),
+    .pop(issue),
+    .head_valid(head_valid),
+    .head_data(head_request)
+  );
+
+  assign {head_port, head_seq, head_tag, head_word, head_byte, head_opcode, head_operand_a, head_operand_b} = head_request;
+
+  // issue only waits for a reply slot
+  assign issue = head_valid & slot_available;
+
+  // decode
+  assign misaligned = head_byte != 3'd0;
+  assign bad_opcode = head_opcode[3] & head_opcode[2];
+  assign error = misaligned | bad_opcode;
+
+  always_comb begin
+    issue_operation = '0;
+    issue_operation.port = head_port;
+    issue_operation.seq = head_seq;
+    issue_operation.tag = head_tag;
+    issue_operation.slot = reserve_slot;
+    issue_operation.word = head_word;
+    issue_operation.operand_a = head_operand_a;
+    issue_operation.operand_b = head_operand_b;
+    if (misaligned)
+      issue_operation.status = STATUS_MISALIGNED;
+    else if (bad_opcode)
+      issue_operation.status = STATUS_BAD_OPCODE;
+    else
+      issue_operation.status = STATUS_OK;
+    if (!error) begin
+      case (head_opcode)
+        OP_LOAD: issue_operation.op_keep = 1'b1;
+        OP_STORE, OP_SWAP: issue_operation.op_take_a = 1'b1;
+        OP_ADD: issue_operation.op_add = 1'b1;
+        OP_CAS: issue_operation.op_cas = 1'b1;
+        OP_AND: issue_operation.op_and = 1'b1;
+        OP_OR: issue_operation.op_or = 1'b1;
+        OP_XOR: issue_operation.op_xor = 1'b1;
+        OP_SMIN, OP_UMIN: issue_operation.op_min = 1'b1;
+        OP_SMAX, OP_UMAX: issue_operation.op_max = 1'b1;
+        default: ;
+      endcase
+      issue_operation.op_signed = (head_opcode == OP_SMIN) || (head_opcode == OP_SMAX);
+      issue_operation.writes = (head_opcode != OP_LOAD) && (head_opcode != OP_CAS);
+    end
+  end
+
+  // same-address check against the five operations in flight
+  assign older_word[1] = stage[1].word;
+  assign older_word[2] = stage[2].word;
+  assign older_word[3] = stage[3].word;
+  assign older_word[4] = stage[4].word;
+  assign older_word[5] = result_word;
+
+  slice_hazard u_hazard (
+    .head_word(head_word),
+    .older_live({result_live, stage_live[4:1]}),
+    .older_word(older_word),
+    .forward_previous(issue_forward_previous),
+    .capture_select(issue_capture_select)
+  );
+
+  // pipeline control
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= '0;
+      stage_live <= '0;
+      req_credit <= 1'b0;
+    end else begin
+      stage_valid <= {stage_valid[3:1], issue};
+      stage_live <= {stage_live[3:1], issue & ~error};
+      req_credit <= issue;
+    end
+  end
+
+  // pipeline payload
+  always_ff @(posedge clk) begin
+    stage[1] <= issue_operation;
+    stage[2] <= stage[1];
+    stage[3] <= stage[2];
+    stage[4] <= stage[3];
+    forward_previous <= {forward_previous[2:1], issue_forward_previous};
+    capture_select[1] <= issue_capture_select;
+    capture_select[2] <= capture_select[1];
+    capture_select[3] <= capture_select[2];
+  end
+
+  // bank read leaves at issue
+  assign bk_rd_en = stage_live[1];
+  assign bk_rd_addr = stage[1].word;
+
+  // The bank data edge also takes any older result still inside the bank's
+  // window. The capture is zero when the previous operation is the source.
+  always_ff @(posedge clk) begin
+    captured_old <= ({64{capture_select[3][0]}} & bk_rd_data)
+                  | ({64{capture_select[3][1]}} & result_value)
+                  | ({64{capture_select[3][2]}} & history[1])
+                  | ({64{capture_select[3][3]}} & history[2])
+                  | ({64{capture_select[3][4]}} & history[3]);
+  end
+
+  // Both terms are masked a cycle ahead, so the one-cycle forward from the
+  // previous result costs an OR gate and no late select in front of the ALU.
+  assign old_value = forward_value | captured_old;
+
+  // ALU
+  amo_alu u_alu (
+    .old_value(old_value),
+    .operand_a(stage[4].operand_a),
+    .operand_b(stage[4].operand_b),
+    .op_keep(stage[4].op_keep),
+    .op_take_a(stage[4].op_take_a),
+    .op_add(stage[4].op_add),
+    .op_cas(stage[4].op_cas),
+    .op_and(stage[4].op_and),
+    .op_or(stage[4].op_or),
+    .op_xor(stage[4].op_xor),
+    .op_min(stage[4].op_min),
+    .op_max(stage[4].op_max),
+    .op_signed(stage[4].op_signed),
+    .new_value(new_value),
+    .cas_equal(cas_equal)
+  );
+
+  // Every live operation registers the word's new value, loads and failed
+  // compare-swaps included, so any of them can be a forwarding source.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      result_live <= 1'b0;
+      bk_wr_en <= 1'b0;
+    end else begin
+      result_live <= stage_live[4];
+      bk_wr_en <= stage_live[4] & (stage[4].writes | (stage[4].op_cas & cas_equal));
+    end
+  end
+
+  // results of the last four operations
+  always_ff @(posedge clk) begin
+    result_value <= new_value;
+    forward_value <= {64{forward_previous[3]}} & new_value;
+    result_word <= stage[4].word;
+    history[1] <= result_value;
+    history[2] <= history[1];
+    history[3] <= history[2];
+  end
+
+  assign bk_wr_addr = result_word;
+  assign bk_wr_data = result_value;
+
+  // reply buffer
+  assign reply_value = {64{stage_live[4]}} & old_value;
+  assign reply_in = {stage[4].port, stage[4].seq, stage[4].tag, stage[4].status, reply_value};
+
+  reply_buffer #(
+    .DEPTH(REPLY_DEPTH),
+    .WIDTH(REPLY_BITS)
+  ) u_reply (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .reserve(issue),
+    .slot_available(slot_available),
+    .reserve_slot(reserve_slot),
+    .write(stage_valid[4]),
+    .write_slot(stage[4].slot),
+    .write_data(reply_in),
+    .head_valid(rsp_valid),
+    .head_data(reply_head),
+    .pop(rsp_pop)
+  );
+
+  assign {rsp_port, rsp_seq, rsp_tag, rsp_status, rsp_data} = reply_head;
+
+  assign scan_out = 2'b00;
 
 endmodule
