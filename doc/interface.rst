@@ -493,8 +493,9 @@ Power control
      - Asynchronous. High asks the block to let the slices' supply be switched off.
    * - ``pwr_sleep_ack``
      - out
-     - High while the slices are clamped with their clocks stopped, so their supply
-       may be switched off. Driven from a register.
+     - Rises when the slices are clamped with their clocks stopped, so their supply
+       may be switched off, and falls when the wake-up sequence releases the
+       clamps. Driven from a register.
 
 Sleep entry. Once the synchronized ``pwr_sleep_req`` is high, every
 ``rtr{p}_req_ready`` falls in the same cycle. Requests already accepted are
