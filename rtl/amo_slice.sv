@@ -1,5 +1,5 @@
 module amo_slice #(
-  parameter int REPLY_DEPTH = 16
+  parameter int REPLY_DEPTH = 24
 ) (
   input  logic         clk,
   input  logic         rst_n,
