@@ -1,0 +1,12 @@
+create_clock -name clk -period 941 [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+source constraints/amo_slice/slice.sdc
+
+# scan chains, timed at the functional clock
+set scan_outside [at_mean_arrival clk]
+set_input_delay {*}$scan_outside -max 400 [get_ports scan_in*]
+set_input_delay {*}$scan_outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$scan_outside -max 460 [get_ports scan_out*]
+set_output_delay {*}$scan_outside -min 0 [get_ports scan_out*]

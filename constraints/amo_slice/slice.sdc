@@ -1,0 +1,38 @@
+source /opt/signoff/sdc.tcl
+
+# derates and ports
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+set outside [at_mean_arrival clk]
+
+# request from dispatch, launched in the west strip
+set request_inputs [get_ports {req_valid req_port* req_seq* req_word* req_byte* req_opcode* req_tag* req_operand_a* req_operand_b*}]
+set_input_delay {*}$outside -max 400 $request_inputs
+set_input_delay {*}$outside -min 0 $request_inputs
+set_output_delay {*}$outside -max 460 [get_ports req_credit]
+set_output_delay {*}$outside -min 0 [get_ports req_credit]
+
+# reply head and merge loop
+set reply_outputs [get_ports {rsp_valid rsp_port* rsp_seq* rsp_tag* rsp_data* rsp_status*}]
+set_output_delay {*}$outside -max 710 $reply_outputs
+set_output_delay {*}$outside -min 0 $reply_outputs
+set_input_delay {*}$outside -max 560 [get_ports rsp_pop]
+set_input_delay {*}$outside -min 0 [get_ports rsp_pop]
+
+# bank
+set bank_outputs [get_ports {bk_rd_en bk_rd_addr* bk_wr_en bk_wr_addr* bk_wr_data*}]
+set_output_delay {*}$outside -max 430 $bank_outputs
+set_output_delay {*}$outside -min 0 $bank_outputs
+set_input_delay {*}$outside -max 390 [get_ports bk_rd_data*]
+set_input_delay {*}$outside -min 0 [get_ports bk_rd_data*]
+
+# reset and scan enable from the spine
+set spine_inputs [get_ports {rst_n scan_en}]
+set_input_delay {*}$outside -max 400 $spine_inputs
+set_input_delay {*}$outside -min 0 $spine_inputs

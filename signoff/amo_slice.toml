@@ -1,0 +1,57 @@
+include = "signoff/amo_slice.limits.toml"
+design = "designs/amo_slice.json"
+
+[files]
+synth = "build/amo_slice/synth/synth.v"
+def = "build/amo_slice/placed.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/amo_slice/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/amo_slice/shift.sdc"]
+
+# port budgets, derived in the slice's budget document
+[[timing.port]]
+name = ["req*"]
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.46]
+
+[[timing.port]]
+name = ["rsp*"]
+input_ns = [0.0, 0.56]
+output_ns = [0.0, 0.71]
+
+[[timing.port]]
+name = ["bk*"]
+input_ns = [0.0, 0.39]
+output_ns = [0.0, 0.43]
+
+[[timing.port]]
+name = ["rst_n", "scan_en"]
+input_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.46]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flip-flops become scan flip-flops after the floorplan, and the chains are stitched after the first placement"
