@@ -455,7 +455,7 @@ raises ``reg_ack`` when the access is done (with ``reg_rdata`` valid while
      - read
      - 0x414D4F01.
 
-Reads of other addresses return 0, and writes to them or to ``STATUS`` and ``ID``
+Bits that the table does not name read 0. Reads of other addresses return 0, and writes to them or to ``STATUS`` and ``ID``
 are acknowledged and ignored. ``reg_ack`` rises two ``rclk`` edges after
 ``reg_req`` is seen for the staging words, ``COMMAND`` reads and ``ID``. A
 ``COMMAND`` write is acknowledged only when the table access is done in the
@@ -497,11 +497,14 @@ Power control
        may be switched off, and falls when the wake-up sequence releases the
        clamps. Driven from a register.
 
-Sleep entry. Once the synchronized ``pwr_sleep_req`` is high, every
-``rtr{p}_req_ready`` falls in the same cycle. Requests already accepted are
+Sleep entry. ``pwr_sleep_req`` passes a two-stage synchronizer, and every
+``rtr{p}_req_ready`` falls at the same edge, at most five ``clk`` edges after the
+pin rises. Requests already accepted are
 dispatched and answered as usual. When no request is outstanding, the block sets
 the clamps, stops the slice clocks and raises ``pwr_sleep_ack``. The chip may then
-switch VDD_SW off. Translation and the register port keep working throughout.
+switch VDD_SW off. Translation and the register port keep working throughout. If
+``pwr_sleep_req`` falls again before ``pwr_sleep_ack`` has risen, the block
+returns to normal operation and the ready signals rise again.
 
 Wake-up. The chip restores VDD_SW and then drops ``pwr_sleep_req``. The block runs
 the slice clocks with the clamps still set, holds the slices in reset for 8
