@@ -184,16 +184,32 @@ at most 32 outstanding requests, counted from acceptance to the transfer of the
 reply, so the 5-bit sequence numbers of its outstanding requests are all
 different.
 
-Freedom from deadlock rests on reserving the reply slot at issue, never at
-dispatch. Take the oldest undelivered request in dispatch order. Every request
-dispatched before it has been delivered, so it stands at the head of its slice,
-its slice's reply buffer holds nothing older and has a free slot, and its sequence
-number is the one that its port expects. It issues, completes in fixed time and is
-popped as soon as its port's reply ready allows. Requests can therefore be held
-up for good only by a reply port that stays not ready, and they resume when it
-rises. While one port's reply ready is low, its replies can fill the reply
-buffers and stall the other ports. The throughput figures hold with every reply
-port ready.
+Freedom from deadlock rests on dispatch order. Take the oldest undelivered request
+in dispatch order. Every request dispatched before it has been delivered, so it
+stands at the head of its slice, its slice's reply buffer holds nothing older and
+has a free slot, and its sequence number is the one that its port expects. It
+issues, completes in fixed time and is popped as soon as its port's reply ready
+allows. Requests can therefore be held up for good only by a reply port that
+stays not ready, and they resume when it rises. While one port's reply ready is
+low, its replies can fill the reply buffers and stall the other ports. The
+throughput figures hold with every reply port ready. A reply slot is reserved at
+issue, never at dispatch, because a slot reserved at dispatch would be held by a
+request that is still queued. The argument above does not need it, and the
+message model passes with either.
+
+Because the sequence numbers wrap at exactly the outstanding limit, every copy of
+a port's expected sequence must have advanced before the reply that it counts can
+reach the router and release an outstanding place. The delivery pulse path must
+therefore never hold more registers than the reply path: the design has none on
+the pulse and two on the reply (spine and west output stage). With a lagging
+pulse the message model finds a request that takes the sequence number of a
+delivered one and overtakes an older reply.
+
+Sleep entry depends on a similar ordering. The router ready registers take the
+synchronized sleep request at the same edge that moves the power controller out
+of normal operation, and the controller judges the outstanding count no earlier
+than the next edge, so a request accepted at that edge is counted before the
+acknowledge can rise.
 
 The ordering rules are model-checked before the slice and merge RTL is written.
 A message model of two ports and two slices (dispatch order, reply slots reserved
