@@ -26,27 +26,44 @@
   "bench": {
     "top": "pincoya_tb",
     "files": [
+      "rtl/iso_clamp.sv",
+      "rtl/sync_bit.sv",
+      "rtl/reset_sync.sv",
+      "rtl/rtr_ingress.sv",
       "rtl/dispatch.sv",
       "rtl/dispatch_register.sv",
-      "rtl/fault_buffer.sv",
-      "rtl/iso_clamp.sv",
-      "rtl/power_ctrl.sv",
-      "rtl/reg_port.sv",
-      "rtl/reply_combine.sv",
       "rtl/reply_merge.sv",
-      "rtl/reset_sync.sv",
+      "rtl/reply_combine.sv",
       "rtl/rtr_egress.sv",
-      "rtl/rtr_ingress.sv",
+      "rtl/power_ctrl.sv",
       "rtl/segment_ram.sv",
-      "rtl/sync_bit.sv",
-      "rtl/translation.sv",
       "rtl/xlate_fifo.sv",
+      "rtl/fault_buffer.sv",
+      "rtl/translation.sv",
+      "rtl/reg_port.sv",
       "rtl/pincoya_amo.sv",
+      "models/fakeram_256x128.v",
+      "tb/amo_ref_pkg.sv",
+      "tb/bank_model.sv",
       "tb/pincoya_tb.sv"
     ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps",
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=same_address +seed=2",
+      "+test=latency +seed=3",
+      "+test=contention +seed=4",
+      "+test=contention +seed=5",
+      "+test=resets +seed=6",
+      "+test=sleep +seed=7",
+      "+test=regport +seed=8",
+      "+test=translation +seed=9",
+      "+case=two_ports_one_word +seed=10"
     ]
   },
   "spec": null,

@@ -476,8 +476,9 @@ returned and fallen.
 reply, translations in flight and the output FIFO are emptied, the segment table
 is swept invalid again, and the slices are reset and woken as described below.
 Bank writes that left before the reset stand. The register port is not reset.
-A ``COMMAND`` or ``STATUS`` access waiting on the ``clk`` domain is carried out
-once the reset and the sweep have ended.
+A ``COMMAND`` access waiting on the ``clk`` domain is carried out once the reset
+and the sweep have ended, and a ``STATUS`` access once the reset has ended, so
+software can poll the table-ready bit during the sweep.
 
 Power control
 -------------

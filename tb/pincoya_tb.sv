@@ -1361,15 +1361,19 @@ module pincoya_tb;
     end
   endtask
 
-  // a STATUS read issued during the sweep waits for its end
+  // a STATUS read issued right after rst_n is answered during the sweep
   task automatic status_after_sweep();
     logic [31:0] value;
     realtime acked;
     reg_read_word(ADDR_STATUS, value);
     acked = $realtime;
-    if (acked - last_release_time < real'(SWEEP_CYCLES) * period_ns)
-      fail($sformatf("STATUS read acknowledged %0.1f ns after rst_n rose, before the sweep could end",
+    if (acked - last_release_time >= real'(SWEEP_CYCLES) * period_ns)
+      fail($sformatf("STATUS read acknowledged %0.1f ns after rst_n rose, it waited for the sweep",
                      acked - last_release_time));
+    if (value[STATUS_TABLE_READY])
+      fail("STATUS read during the sweep shows the table ready");
+    wait_table_ready();
+    reg_read_word(ADDR_STATUS, value);
     if (!value[STATUS_TABLE_READY])
       fail("STATUS read after the sweep shows the table not ready");
   endtask
