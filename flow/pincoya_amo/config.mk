@@ -1,0 +1,43 @@
+export DESIGN_NAME = pincoya_amo
+export DESIGN_NICKNAME = pincoya_amo
+export PLATFORM = asap7
+
+export TOP_FLOW_DIR := $(abspath $(dir $(DESIGN_CONFIG)))
+TOP_ROOT := $(abspath $(TOP_FLOW_DIR)/../..)
+
+# synthesis is run outside the stock flow, which starts from its netlist
+export VERILOG_FILES = $(RESULTS_DIR)/1_2_yosys.v
+export SDC_FILE = $(TOP_ROOT)/constraints/pincoya_amo/func.sdc
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT SLVT
+
+# slice abstract and timing view, and the segment-table SRAM
+SLICE_VIEWS ?= $(TOP_ROOT)/build/amo_slice/views
+export ADDITIONAL_LEFS = $(SLICE_VIEWS)/amo_slice.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(SLICE_VIEWS)/amo_slice_slow.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# floorplan
+export POST_SYNTH_TCL = $(TOP_FLOW_DIR)/outline.tcl
+-include $(WORK_HOME)/outline.mk
+export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/macros.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/pins.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+# pin layers as in pins.tcl, for the placement step's second pin placement
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5
+export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
+export PDN_TCL = $(TOP_FLOW_DIR)/power_grid.tcl
+export POST_PDN_TCL = $(TOP_FLOW_DIR)/write_floorplan.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.25
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place_report.tcl
+
+# The platform gives M8 and M9 no resistance, which stops the flow's own drop
+# analysis once the grid has straps there.
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/layer_rc.tcl

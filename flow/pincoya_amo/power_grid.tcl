@@ -1,0 +1,94 @@
+# supplies
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD_SW -inst_pattern {.*} -pin_pattern {^VDD_SW$} -power
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_SW
+
+lassign [ord::get_core_area] core_left core_bottom core_right core_top
+lassign [ord::get_die_area] die_left die_bottom die_right die_top
+set slice_height [expr {$::env(SPINE_BOTTOM) - $::env(SOUTH_ROW_Y)}]
+
+# bump map
+set columns {}
+set source [open $::env(TOP_FLOW_DIR)/bumps.csv]
+foreach line [split [read $source] "\n"] {
+  if {$line eq "" || [string match #* $line] || [string match bump,* $line]} continue
+  lassign [split $line ,] name net x y
+  if {$x <= $die_left || $x >= $die_right || $y <= $die_bottom || $y >= $die_top} {
+    error "power grid: bump $name at $x $y lies outside the die; derive the bump map for this outline"
+  }
+  if {$net eq "VDD" && ($y < $::env(SPINE_BOTTOM) || $y > $::env(SPINE_TOP))} {
+    error "power grid: VDD bump $name at $x $y is not over the spine"
+  }
+  dict set columns $x [expr {$net eq "VSS" ? "ground" : "power"}]
+}
+close $source
+
+# rails on M1 and M2, thin straps on M5 under the top's logic
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+
+# M8 bands across the die, offsets to the straps' centre lines
+# Over the slice rows M8 carries VDD_SW and VSS for the slices and VDD, which
+# crosses the slices to the channels. Over the spine and in the edge strips it
+# carries VDD and VSS only. VDD_SW comes nearest the die edges, so that the M9
+# straps under the outer bump rows reach them.
+set north_top [expr {$::env(NORTH_ROW_Y) + $slice_height}]
+set bands [list \
+  [list $core_bottom $::env(SOUTH_ROW_Y) 0.7 1.3 {VDD VSS} low] \
+  [list $::env(SOUTH_ROW_Y) $::env(SPINE_BOTTOM) 1.6 4.0 {VDD_SW VSS VDD} middle] \
+  [list $::env(SPINE_BOTTOM) $::env(SPINE_TOP) 1.6 4.0 {VDD VSS} middle] \
+  [list $::env(NORTH_ROW_Y) $north_top 1.6 4.0 {VDD VSS VDD_SW} middle] \
+  [list $north_top $core_top 0.7 1.3 {VDD VSS} high]]
+foreach band $bands {
+  lassign $band bottom top width step nets align
+  set pitch [expr {$step * [llength $nets]}]
+  set count [expr {max(1, int(($top - $bottom - $width + $step) / $pitch))}]
+  set used [expr {($count - 1) * $pitch + ([llength $nets] - 1) * $step + $width}]
+  switch $align {
+    low { set first [expr {$bottom + $width / 2}] }
+    high { set first [expr {$top - $used + $width / 2 - $width}] }
+    middle { set first [expr {$bottom + ($top - $bottom - $used + $width) / 2}] }
+  }
+  set first [expr {$first - $core_bottom}]
+  foreach net $nets {
+    add_pdn_stripe -grid top -layer M8 -width $width -spacing [expr {$step - $width}] -pitch $pitch \
+      -offset $first -number_of_straps $count -nets $net
+    set first [expr {$first + $step}]
+  }
+}
+
+# M9 straps under the bumps
+# A bump covers three straps 4 um apart. Under a power bump the middle strap is
+# VDD and the outer two are VDD_SW, so that every row's bump lands on its own net.
+dict for {x kind} $columns {
+  foreach shift {-4.0 0.0 4.0} {
+    if {$kind eq "ground"} {
+      set net VSS
+    } else {
+      set net [expr {$shift == 0.0 ? "VDD" : "VDD_SW"}]
+    }
+    add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 40.0 \
+      -offset [expr {$x + $shift - $core_left}] -number_of_straps 1 -nets $net
+  }
+}
+
+# The M5 to M8 stack crosses V6, whose default cut arrays break the spacing
+# rule, and M8 to M9 needs a wider cut pitch for the same reason.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.08
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# slices: M7 straps on their M6 supply pins, up to the M8 bands
+define_pdn_grid -name slices -macro -cells amo_slice -voltage_domains CORE -halo 0
+add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 1.616 -pitch 8.64 -offset 1.0 -nets {VDD_SW VSS}
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.08
+add_pdn_connect -grid slices -layers {M7 M8}
+
+# SRAM: its M4 supply pins join the M5 straps that cross it
+define_pdn_grid -name sram -macro -cells fakeram_256x128 -voltage_domains CORE -halo 1
+add_pdn_connect -grid sram -layers {M4 M5}

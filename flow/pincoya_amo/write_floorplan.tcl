@@ -1,0 +1,62 @@
+# Every bump must cover an M9 strap of its net, since sign-off feeds the grid
+# at these points. A bump is taken as a 16 um pad, so the point may move along
+# the strap to the part under the pad, where pdngen has trimmed the strap's end.
+# The points are written out as sign-off's power sources.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+set straps {}
+foreach net {VDD VDD_SW VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
+      dict lappend straps $net [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+
+set sources {}
+set source [open $::env(TOP_FLOW_DIR)/bumps.csv]
+foreach line [split [read $source] "\n"] {
+  if {$line eq "" || [string match #* $line] || [string match bump,* $line]} continue
+  lassign [split $line ,] name net x y
+  if {$net eq "VSS"} {
+    set points [list [list VSS [expr {$x - 4}]] [list VSS $x] [list VSS [expr {$x + 4}]]]
+  } elseif {$net eq "VDD"} {
+    set points [list [list VDD $x]]
+  } else {
+    set points [list [list VDD_SW [expr {$x - 4}]] [list VDD_SW [expr {$x + 4}]]]
+  }
+  foreach point $points {
+    lassign $point point_net point_x
+    set found {}
+    foreach box [dict get $straps $point_net] {
+      lassign [lmap edge $box {expr {$edge / double($dbu)}}] left bottom right top
+      if {$point_x < $left || $point_x > $right} continue
+      set point_y [expr {min(max($y, $bottom), $top)}]
+      if {abs($point_y - $y) <= 8.0} {
+        set found $point_y
+        break
+      }
+    }
+    if {$found eq ""} {
+      error "bumps: no M9 strap of $point_net under bump $name at $point_x $y"
+    }
+    dict lappend sources $point_net [format {["M9", %.1f, %.3f]} $point_x $found]
+  }
+}
+close $source
+
+set out [open $::env(REPORTS_DIR)/power_sources.toml w]
+dict for {net points} $sources {
+  puts $out "sources.$net = \[[join $points {, }]\]"
+}
+close $out
+
+# every supply net in one piece
+foreach net {VDD VDD_SW VSS} {
+  check_power_grid -net $net -floorplanning -dont_require_terminals
+}
+
+write_def $::env(RESULTS_DIR)/2_floorplan.def

@@ -1,0 +1,116 @@
+include = "signoff/pincoya_amo.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/top/synth/synth.v"
+def = "build/top/placed.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pincoya_amo/func.sdc"]
+
+[[mode]]
+name = "slices_off"
+sdc = ["constraints/pincoya_amo/slices_off.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pincoya_amo/shift.sdc"]
+
+# The tester drives and watches the scan ports only in shift. In the functional
+# modes they get a tenth of the period, for the chip's wiring to its test ports.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "slices_off"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
+# sleep acknowledge, an east-edge output from a clk register, at the load-store budget
+[[timing.port]]
+name = ["pwr_sleep_ack"]
+modes = ["func", "slices_off"]
+output_ns = [0.0, 0.470]
+
+# segment table, with the project's own model of the kit macro
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+# the hardened slice, from its own build
+[[macro]]
+name = "amo_slice"
+lef = "build/amo_slice/views/amo_slice.lef"
+gds = "build/amo_slice/final.gds"
+lib = { slow = "build/amo_slice/views/amo_slice_slow.lib", typical = "build/amo_slice/views/amo_slice_typical.lib", fast = "build/amo_slice/views/amo_slice_fast.lib" }
+
+# Feed points on the M9 straps under the bumps of the bump map, as the
+# floorplan step checks and writes them.
+[power]
+sources.VDD = [
+  ["M9", 20.9, 90.450], ["M9", 100.9, 90.450], ["M9", 180.9, 90.450], ["M9", 260.9, 90.450],
+  ["M9", 340.9, 90.450],
+]
+sources.VDD_SW = [
+  ["M9", 16.9, 10.450], ["M9", 24.9, 10.450], ["M9", 96.9, 10.450], ["M9", 104.9, 10.450],
+  ["M9", 176.9, 10.450], ["M9", 184.9, 10.450], ["M9", 256.9, 10.450], ["M9", 264.9, 10.450],
+  ["M9", 336.9, 10.450], ["M9", 344.9, 10.450], ["M9", 16.9, 50.450], ["M9", 24.9, 50.450],
+  ["M9", 96.9, 50.450], ["M9", 104.9, 50.450], ["M9", 176.9, 50.450], ["M9", 184.9, 50.450],
+  ["M9", 256.9, 50.450], ["M9", 264.9, 50.450], ["M9", 336.9, 50.450], ["M9", 344.9, 50.450],
+  ["M9", 16.9, 130.450], ["M9", 24.9, 130.450], ["M9", 96.9, 130.450], ["M9", 104.9, 130.450],
+  ["M9", 176.9, 130.450], ["M9", 184.9, 130.450], ["M9", 256.9, 130.450], ["M9", 264.9, 130.450],
+  ["M9", 336.9, 130.450], ["M9", 344.9, 130.450], ["M9", 16.9, 170.450], ["M9", 24.9, 170.450],
+  ["M9", 96.9, 170.450], ["M9", 104.9, 170.450], ["M9", 176.9, 170.450], ["M9", 184.9, 170.450],
+  ["M9", 256.9, 170.450], ["M9", 264.9, 170.450], ["M9", 336.9, 170.450], ["M9", 344.9, 170.450],
+]
+sources.VSS = [
+  ["M9", 56.9, 10.450], ["M9", 60.9, 10.450], ["M9", 64.9, 10.450], ["M9", 136.9, 10.450],
+  ["M9", 140.9, 10.450], ["M9", 144.9, 10.450], ["M9", 216.9, 10.450], ["M9", 220.9, 10.450],
+  ["M9", 224.9, 10.450], ["M9", 296.9, 10.450], ["M9", 300.9, 10.450], ["M9", 304.9, 10.450],
+  ["M9", 56.9, 50.450], ["M9", 60.9, 50.450], ["M9", 64.9, 50.450], ["M9", 136.9, 50.450],
+  ["M9", 140.9, 50.450], ["M9", 144.9, 50.450], ["M9", 216.9, 50.450], ["M9", 220.9, 50.450],
+  ["M9", 224.9, 50.450], ["M9", 296.9, 50.450], ["M9", 300.9, 50.450], ["M9", 304.9, 50.450],
+  ["M9", 56.9, 90.450], ["M9", 60.9, 90.450], ["M9", 64.9, 90.450], ["M9", 136.9, 90.450],
+  ["M9", 140.9, 90.450], ["M9", 144.9, 90.450], ["M9", 216.9, 90.450], ["M9", 220.9, 90.450],
+  ["M9", 224.9, 90.450], ["M9", 296.9, 90.450], ["M9", 300.9, 90.450], ["M9", 304.9, 90.450],
+  ["M9", 56.9, 130.450], ["M9", 60.9, 130.450], ["M9", 64.9, 130.450], ["M9", 136.9, 130.450],
+  ["M9", 140.9, 130.450], ["M9", 144.9, 130.450], ["M9", 216.9, 130.450], ["M9", 220.9, 130.450],
+  ["M9", 224.9, 130.450], ["M9", 296.9, 130.450], ["M9", 300.9, 130.450], ["M9", 304.9, 130.450],
+  ["M9", 56.9, 170.450], ["M9", 60.9, 170.450], ["M9", 64.9, 170.450], ["M9", 136.9, 170.450],
+  ["M9", 140.9, 170.450], ["M9", 144.9, 170.450], ["M9", 216.9, 170.450], ["M9", 220.9, 170.450],
+  ["M9", 224.9, 170.450], ["M9", 296.9, 170.450], ["M9", 300.9, 170.450], ["M9", 304.9, 170.450],
+]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's flip-flops become scan flip-flops after the floorplan and its chains are stitched after the first placement"
+
+# register port handshakes
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.command_request*", "u_reg_port.status_request*", "u_reg_port.command_busy*", "u_reg_port.command_ack*", "u_reg_port.status_ack*"]
+reason = "four-phase request and acknowledge flags between rclk and clk, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.stage_word*", "u_reg_port.command_index*", "u_reg_port.command_write*", "u_reg_port.command_result*", "u_reg_port.status_snapshot*"]
+reason = "staged entry, command, table read data and status snapshot, held stable while the synchronized request or acknowledge that takes them is up"
+
+# asynchronous inputs
+[[crossing]]
+scheme = "synchroniser"
+from = ["pwr_sleep_req"]
+reason = "the chip's sleep request, an outside pin, through the power controller's synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "rrst_n"]
+modes = ["func", "slices_off"]
+reason = "outside resets, asserted asynchronously and released through the two reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "rrst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers in scan shift, where the tester holds both resets steady"
