@@ -6,12 +6,15 @@ EQCHECK ?= eqcheck
 FLOW_HOME ?= /opt/orfs/flow
 
 ASAP7_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
-ASAP7_SS_LIBS = $(foreach vt,RVT LVT SLVT, \
-  $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
-  $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
-  $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
-  $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
-  $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+
+# $(call asap7_libs,SS|TT|FF)
+asap7_libs = $(foreach vt,RVT LVT SLVT, \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+ASAP7_SS_LIBS = $(call asap7_libs,SS)
 
 # Only DFFHQNx1 to x3 have scan twins (SDFHx1 to x3), so every other flip-flop
 # and latch is barred, with scan cells and clock gates, which the netlist gets
@@ -44,6 +47,22 @@ SLICE_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/$(SLICE_FLOW)/config.mk WORK_HOME=$
   NUM_CORES=$(SLICE_THREADS)
 SLICE_RESULTS = $(SLICE_BUILD)/orfs/results/asap7/$(SLICE_TOP)/base
 
+# Each stage saves its database beside the build and starts from the saved
+# one of the stage before, because a floorplan that is run again empties the
+# stock flow's folder even where its result has not changed.
+# $(call save_stage,STOCK NAME,SAVED NAME)
+define save_stage
+cp $(SLICE_RESULTS)/$(1).odb $(SLICE_BUILD)/$(2).odb
+cp $(SLICE_RESULTS)/$(1).sdc $(SLICE_BUILD)/$(2).sdc
+endef
+
+# $(call restore_stage,SAVED NAME,STOCK NAME)
+define restore_stage
+mkdir -p $(SLICE_RESULTS)
+cp $(SLICE_BUILD)/$(1).odb $(SLICE_RESULTS)/$(2).odb
+cp $(SLICE_BUILD)/$(1).sdc $(SLICE_RESULTS)/$(2).sdc
+endef
+
 $(SLICE_BUILD)/floorplan.def: $(SLICE_BUILD)/floorplan.inputs
 	rm -rf $(SLICE_BUILD)/orfs
 	mkdir -p $(SLICE_RESULTS)
@@ -52,28 +71,87 @@ $(SLICE_BUILD)/floorplan.def: $(SLICE_BUILD)/floorplan.inputs
 	$(SLICE_ORFS) do-1_synth > $(SLICE_BUILD)/floorplan.log 2>&1 || { tail -40 $(SLICE_BUILD)/floorplan.log; exit 1; }
 	$(SLICE_ORFS) do-floorplan >> $(SLICE_BUILD)/floorplan.log 2>&1 || { tail -40 $(SLICE_BUILD)/floorplan.log; exit 1; }
 	grep -E '^outline|FLW-09' $(SLICE_BUILD)/floorplan.log
+	$(call save_stage,2_floorplan,floorplan)
 	cp $(SLICE_RESULTS)/2_floorplan.def $@
 
 $(SLICE_BUILD)/placed.def: $(SLICE_BUILD)/place.inputs
+	$(call restore_stage,floorplan,2_floorplan)
 	$(SLICE_ORFS) do-place > $(SLICE_BUILD)/place.log 2>&1 || { tail -40 $(SLICE_BUILD)/place.log; exit 1; }
 	grep -E 'FLW-09' $(SLICE_BUILD)/place.log
 	cp $(SLICE_RESULTS)/3_place.v $(SLICE_BUILD)/placed.v
 	cp $(SLICE_BUILD)/orfs/reports/asap7/$(SLICE_TOP)/base/place_*.txt $(SLICE_BUILD)/
+	$(call save_stage,3_place,placed)
 	cp $(SLICE_RESULTS)/3_place.def $@
 	cat $(SLICE_BUILD)/place_summary.txt
 
 # equivalence of the placed netlist with the RTL
-$(SLICE_BUILD)/eqcheck/pass: $(SLICE_BUILD)/eqcheck.inputs
-	rm -rf $(SLICE_BUILD)/eqcheck
-	mkdir -p $(SLICE_BUILD)/eqcheck/in
+$(SLICE_BUILD)/equivalence/pass: $(SLICE_BUILD)/equivalence.inputs
+	rm -rf $(SLICE_BUILD)/equivalence
+	mkdir -p $(SLICE_BUILD)/equivalence/in
 	@echo "reference of $(SLICE_TOP) for the equivalence check"
 	@$(GATESYN) ref --top $(SLICE_TOP) $(addprefix --lib ,$(ASAP7_SS_LIBS)) --remove-port scan_out \
-	  -o $(SLICE_BUILD)/eqcheck/in/reference.v $(SLICE_RTL) > $(SLICE_BUILD)/eqcheck/ref.log 2>&1 \
-	  || { tail -20 $(SLICE_BUILD)/eqcheck/ref.log; exit 1; }
-	@python3 tools/eqcheck_job.py --netlist $(SLICE_BUILD)/placed.v --top $(SLICE_TOP) \
-	  --folder $(SLICE_BUILD)/eqcheck --stages $(SLICE_BUILD)/synth/stages --libs '$(ASAP7_SS_LIBS)' \
+	  -o $(SLICE_BUILD)/equivalence/in/reference.v $(SLICE_RTL) > $(SLICE_BUILD)/equivalence/ref.log 2>&1 \
+	  || { tail -20 $(SLICE_BUILD)/equivalence/ref.log; exit 1; }
+	@python3 tools/equivalence_job.py --netlist $(SLICE_BUILD)/placed.v --top $(SLICE_TOP) \
+	  --folder $(SLICE_BUILD)/equivalence --stages $(SLICE_BUILD)/synth/stages --libs '$(ASAP7_SS_LIBS)' \
 	  --threads $(SLICE_THREADS)
-	cd $$(realpath $(SLICE_BUILD)/eqcheck) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 \
-	  || { tail -30 eqcheck.log; exit 1; }
-	tail -3 $(SLICE_BUILD)/eqcheck/eqcheck.log
+	cd $$(realpath $(SLICE_BUILD)/equivalence) && $(EQCHECK) --config job.yaml > equivalence.log 2>&1 \
+	  || { tail -30 equivalence.log; exit 1; }
+	tail -3 $(SLICE_BUILD)/equivalence/equivalence.log
 	touch $@
+
+# The tree builder spends skew on setup slack unless -max_skew bounds it. The
+# other clock tree settings are the flow's (set_cts_config in its hook).
+SLICE_CTS_ARGS = -max_skew 20
+
+# slice layout: clock tree, routing, final database
+SLICE_REPORTS = $(SLICE_BUILD)/orfs/reports/asap7/$(SLICE_TOP)/base
+
+$(SLICE_BUILD)/cts.odb: $(SLICE_BUILD)/cts.inputs
+	$(call restore_stage,placed,3_place)
+	$(SLICE_ORFS) CTS_ARGS='$(SLICE_CTS_ARGS)' do-cts > $(SLICE_BUILD)/cts.log 2>&1 || { tail -40 $(SLICE_BUILD)/cts.log; exit 1; }
+	cp $(SLICE_REPORTS)/cts_summary.txt $(SLICE_REPORTS)/cts_tree.txt $(SLICE_BUILD)/
+	$(call save_stage,4_cts,cts)
+	cat $(SLICE_BUILD)/cts_summary.txt
+
+$(SLICE_BUILD)/routed.odb: $(SLICE_BUILD)/route.inputs
+	$(call restore_stage,cts,4_cts)
+	$(SLICE_ORFS) do-route > $(SLICE_BUILD)/route.log 2>&1 || { tail -40 $(SLICE_BUILD)/route.log; exit 1; }
+	cp $(SLICE_REPORTS)/grt_summary.txt $(SLICE_REPORTS)/5_route_drc.rpt $(SLICE_BUILD)/
+	$(call save_stage,5_route,routed)
+	cat $(SLICE_BUILD)/grt_summary.txt
+	grep -E 'GRT-0096|GRT-0101|Total Overflow|DRT-0199|Number of violations' $(SLICE_BUILD)/route.log | tail -6
+
+$(SLICE_BUILD)/final.def: $(SLICE_BUILD)/final.inputs
+	$(call restore_stage,routed,5_route)
+	$(SLICE_ORFS) do-finish > $(SLICE_BUILD)/final.log 2>&1 || { tail -40 $(SLICE_BUILD)/final.log; exit 1; }
+	cp $(SLICE_REPORTS)/final_*.txt $(SLICE_BUILD)/
+	$(call save_stage,6_final,final)
+	cp $(SLICE_RESULTS)/6_final.v $(SLICE_BUILD)/final.v
+	cp $(SLICE_RESULTS)/6_final.spef $(SLICE_BUILD)/final.spef
+	cp $(SLICE_RESULTS)/6_final.def $@
+	cat $(SLICE_BUILD)/final_summary.txt
+
+# Each corner's timing view is written in a session of its own, because with
+# several corners loaded every view gets the slow clock-to-output.
+SLICE_VIEW_CORNERS = slow:SS typical:TT fast:FF
+
+$(SLICE_BUILD)/views/$(SLICE_TOP).lef: $(SLICE_BUILD)/views.inputs
+	mkdir -p $(SLICE_BUILD)/views
+	@set -e; for pair in $(SLICE_VIEW_CORNERS); do \
+	  corner=$${pair%%:*}; \
+	  echo "timing view of $(SLICE_TOP) at $$corner"; \
+	  VIEW_CORNER=$$corner VIEW_LIBS="$(call asap7_libs,$${pair##*:})" VIEW_DEF=$(SLICE_BUILD)/final.def \
+	  VIEW_SPEF=$(SLICE_BUILD)/final.spef VIEW_SDC=constraints/amo_slice/views.sdc VIEW_OUT=$(SLICE_BUILD)/views \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    $(LAYPNR) -threads $(SLICE_THREADS) -exit $(SLICE_FLOW)/write_views.tcl > $(SLICE_BUILD)/views/$$corner.log 2>&1 \
+	    || { tail -30 $(SLICE_BUILD)/views/$$corner.log; exit 1; }; \
+	done
+	ls -l $(SLICE_BUILD)/views
+
+# GDS, merged with the kit's cells by the stock flow
+$(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/gds.inputs
+	cp $(SLICE_BUILD)/final.def $(SLICE_RESULTS)/6_final.def
+	$(SLICE_ORFS) do-gds > $(SLICE_BUILD)/gds.log 2>&1 || { tail -40 $(SLICE_BUILD)/gds.log; exit 1; }
+	klayout -b -r $(SLICE_FLOW)/check_gds_pins.py -rd gds=$(SLICE_RESULTS)/6_final.gds
+	cp $(SLICE_RESULTS)/6_final.gds $@
