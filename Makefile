@@ -19,31 +19,55 @@ SLICE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SLICE_FLOW = flow/amo_slice
 SLICE_FLOW_SDC = constraints/amo_slice/flow.sdc
 SLICE_SDC = $(wildcard constraints/amo_slice/*.sdc)
-SLICE_HOOKS = $(wildcard $(SLICE_FLOW)/*.tcl) $(SLICE_FLOW)/config.mk
+SLICE_FLOORPLAN_HOOKS = $(addprefix $(SLICE_FLOW)/,config.mk dont_use.tcl outline.tcl pins.tcl scan_swap.tcl tapcell.tcl power_grid.tcl write_floorplan.tcl)
+SLICE_PLACE_HOOKS = $(addprefix $(SLICE_FLOW)/,config.mk scan_stitch.tcl scan_enable_tree.tcl place_report.tcl)
+SLICE_CTS_HOOKS = $(addprefix $(SLICE_FLOW)/,config.mk clock_tree.tcl repair_after_tree.tcl summary.tcl)
+SLICE_ROUTE_HOOKS = $(addprefix $(SLICE_FLOW)/,config.mk route_report.tcl summary.tcl)
+SLICE_FINAL_HOOKS = $(addprefix $(SLICE_FLOW)/,config.mk final_report.tcl summary.tcl)
 SLICE_PARAMETERS =
 SLICE_DEPTHS = 8 16 24
 SLICE_THREADS = 4
 
 include tools/tools.mk
 
-.PHONY: synth-slice floorplan-slice place-slice eqcheck-slice early-slice check-floorplan-slice counts-slice ci-flow model
+.PHONY: synth-slice floorplan-slice place-slice cts-slice route-slice views-slice gds-slice signoff-slice
+.PHONY: picture-slice equivalence-slice early-slice check-floorplan-slice counts-slice ci-flow model
 
 synth-slice: $(SLICE_BUILD)/synth/synth.v
 floorplan-slice: $(SLICE_BUILD)/floorplan.def
 place-slice: $(SLICE_BUILD)/placed.def
-eqcheck-slice: $(SLICE_BUILD)/eqcheck/pass
+cts-slice: $(SLICE_BUILD)/cts.odb
+route-slice: $(SLICE_BUILD)/final.def
+views-slice: $(SLICE_BUILD)/views/$(SLICE_TOP).lef
+gds-slice: $(SLICE_BUILD)/final.gds
+equivalence-slice: $(SLICE_BUILD)/equivalence/pass
 
 $(SLICE_BUILD)/synth.inputs: FORCE
 	$(call stamp,$@,$(SLICE_RTL) designs/amo_slice.json tools/synth.tcl tools/tools.mk $(SLICE_SDC),$(SLICE_PARAMETERS))
 
 $(SLICE_BUILD)/floorplan.inputs: $(SLICE_BUILD)/synth/synth.v FORCE
-	$(call stamp,$@,$< $(SLICE_HOOKS) $(SLICE_SDC) tools/tools.mk,)
+	$(call stamp,$@,$< $(SLICE_FLOORPLAN_HOOKS) $(SLICE_SDC) tools/tools.mk,)
 
 $(SLICE_BUILD)/place.inputs: $(SLICE_BUILD)/floorplan.def FORCE
-	$(call stamp,$@,$< $(SLICE_HOOKS) $(SLICE_SDC),)
+	$(call stamp,$@,$< $(SLICE_PLACE_HOOKS) $(SLICE_SDC),)
 
-$(SLICE_BUILD)/eqcheck.inputs: $(SLICE_BUILD)/placed.def FORCE
-	$(call stamp,$@,$(SLICE_BUILD)/placed.v $(SLICE_RTL) tools/eqcheck_job.py,)
+$(SLICE_BUILD)/cts.inputs: $(SLICE_BUILD)/placed.def FORCE
+	$(call stamp,$@,$< $(SLICE_CTS_HOOKS) $(SLICE_SDC) tools/tools.mk,)
+
+$(SLICE_BUILD)/route.inputs: $(SLICE_BUILD)/cts.odb FORCE
+	$(call stamp,$@,$< $(SLICE_ROUTE_HOOKS) tools/tools.mk,)
+
+$(SLICE_BUILD)/final.inputs: $(SLICE_BUILD)/routed.odb FORCE
+	$(call stamp,$@,$< $(SLICE_FINAL_HOOKS) tools/tools.mk,)
+
+$(SLICE_BUILD)/views.inputs: $(SLICE_BUILD)/final.def FORCE
+	$(call stamp,$@,$< $(SLICE_BUILD)/final.spef $(SLICE_FLOW)/write_views.tcl $(SLICE_SDC) tools/tools.mk,)
+
+$(SLICE_BUILD)/gds.inputs: $(SLICE_BUILD)/final.def FORCE
+	$(call stamp,$@,$< $(SLICE_FLOW)/check_gds_pins.py tools/tools.mk,)
+
+$(SLICE_BUILD)/equivalence.inputs: $(SLICE_BUILD)/placed.def FORCE
+	$(call stamp,$@,$(SLICE_BUILD)/placed.v $(SLICE_RTL) tools/equivalence_job.py,)
 
 # cell count at each reply-buffer depth
 counts-slice: $(foreach depth,$(SLICE_DEPTHS),$(SLICE_BUILD)/depth_$(depth)/synth.v)
@@ -60,7 +84,21 @@ check-floorplan-slice: $(SLICE_BUILD)/placed.def
 early-slice: $(SLICE_BUILD)/placed.def
 	signoff run -j $(SLICE_THREADS) signoff/amo_slice.toml --early $(SLICE_BUILD)/placed.def --out $(SLICE_BUILD)/early
 
-ci-flow: place-slice eqcheck-slice check-floorplan-slice early-slice
+# picture of the routed slice
+$(SLICE_BUILD)/final.png: $(SLICE_BUILD)/final.def $(SLICE_FLOW)/picture.tcl
+	LAYOUT_DEF=$< PICTURE=$@ PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -threads $(SLICE_THREADS) -exit $(SLICE_FLOW)/picture.tcl > $(SLICE_BUILD)/picture.log 2>&1 \
+	  || { tail -20 $(SLICE_BUILD)/picture.log; exit 1; }
+
+picture-slice: $(SLICE_BUILD)/final.png
+
+# the whole sign-off of the routed slice
+# SIGNOFF_FLAGS=--record writes its figures to runs/signoff.csv
+SIGNOFF_FLAGS =
+signoff-slice: $(SLICE_BUILD)/final.def $(SLICE_BUILD)/final.gds $(SLICE_BUILD)/views/$(SLICE_TOP).lef
+	signoff run -j $(SLICE_THREADS) $(SIGNOFF_FLAGS) signoff/amo_slice.toml --out build/signoff/amo_slice
+
+ci-flow: place-slice equivalence-slice check-floorplan-slice early-slice
 
 model:
 	bash model/run.sh

@@ -3,7 +3,8 @@ design = "designs/amo_slice.json"
 
 [files]
 synth = "build/amo_slice/synth/synth.v"
-def = "build/amo_slice/placed.def"
+def = "build/amo_slice/final.def"
+gds = "build/amo_slice/final.gds"
 
 [[mode]]
 name = "func"

@@ -11,7 +11,14 @@ export SDC_FILE = $(SLICE_ROOT)/constraints/amo_slice/flow.sdc
 export CORNER = WC
 export ASAP7_USE_VT = RVT LVT SLVT
 
+# every repair sees the slow and the fast corner
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+export HOLD_SLACK_MARGIN = 12
+
 # floorplan
+export PRE_FLOORPLAN_TCL = $(SLICE_FLOW_DIR)/dont_use.tcl
 export POST_SYNTH_TCL = $(SLICE_FLOW_DIR)/outline.tcl
 -include $(WORK_HOME)/outline.mk
 export FOOTPRINT_TCL = $(SLICE_FLOW_DIR)/pins.tcl
@@ -26,3 +33,22 @@ export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.66
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SLICE_FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(SLICE_FLOW_DIR)/place_report.tcl
+
+# clock tree, then repair against the tree's own arrivals
+export PRE_CTS_TCL = $(SLICE_FLOW_DIR)/clock_tree.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(SLICE_FLOW_DIR)/repair_after_tree.tcl
+# The stock flow unsets SDC_FILE before the tree, so the repair hook finds the
+# constraints under a name of its own.
+export SLICE_TIMING_SDC = $(SLICE_ROOT)/constraints/amo_slice/flow.sdc
+
+# routing
+export MIN_CLK_ROUTING_LAYER = M4
+export POST_GLOBAL_ROUTE_TCL = $(SLICE_FLOW_DIR)/route_report.tcl
+
+# finish
+# The stock drop analysis is left out, because it names a net VDD that the
+# slice lacks, and sign-off judges the drop on VDD_SW from its M6 pins.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
+export POST_FINAL_REPORT_TCL = $(SLICE_FLOW_DIR)/final_report.tcl

@@ -43,9 +43,8 @@ while {[llength $loads] > $group_size} {
   set inputs {}
   set index 0
   foreach group [split_by_place $loads $group_size] {
-    set name "scan_en_tree_${level}_$index"
-    set net [odb::dbNet_create $block $name]
-    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set net [odb::dbNet_create $block "scan_en_tree_${level}_$index"]
+    set buffer [odb::dbInst_create $block $buffer_master "scan_en_buffer_${level}_$index"]
     set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / double([llength $group]))}]
     set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
     $buffer setLocation $x $y

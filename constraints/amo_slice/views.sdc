@@ -1,0 +1,2 @@
+set ::slice_views 1
+source constraints/amo_slice/flow.sdc
