@@ -1,11 +1,11 @@
 run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit,note
-amo_slice_first_route_a,amo_slice,cts,30.1,0,6.3,,,2085,c1d9a95-dirty,hold margin 6 ps; barred INVxp33 from the floorplan repair
-amo_slice_first_route_a,amo_slice,grt,25.6,0,7.0,0,,2097,c1d9a95-dirty,hold margin 6 ps
-amo_slice_first_route_a,amo_slice,route,30.9,0,2.6,0,0,2097,c1d9a95-dirty,hold margin 6 ps; extracted
-amo_slice_first_route_b,amo_slice,route,29.1,0,8.7,0,0,2137,c1d9a95-dirty,hold margin 10 ps; sign-off FAIL only on the testbench build and runs/signoff.csv
-amo_slice_first_route_c,amo_slice,route,29.4,0,3.2,0,0,2159,64f5c9b-dirty,barred cells set before the floorplan repair; hold margin 10 ps
-amo_slice_first_route_d,amo_slice,route,13.0,0,11.3,0,0,2244,64f5c9b-dirty,hold margin 14 ps; 2706 hold buffers
-amo_slice_first_route,amo_slice,place,54.3,0,,,,1980,64f5c9b-dirty,ideal clocks
-amo_slice_first_route,amo_slice,cts,7.1,0,12.0,,,2179,64f5c9b-dirty,hold margin 12 ps; insertion 196 ps slow and 117 ps fast
-amo_slice_first_route,amo_slice,grt,28.1,0,12.0,0,,2210,64f5c9b-dirty,192 tracks over on the first routes and none after
-amo_slice_first_route,amo_slice,route,32.0,0,10.4,0,0,2210,64f5c9b-dirty,extracted; 68% utilization
+amo_slice_first_route_a,amo_slice,cts,30.1,0,6.3,,,2085,c5fdd7b,hold margin 6 ps; barred INVxp33 from the floorplan repair
+amo_slice_first_route_a,amo_slice,grt,25.6,0,7.0,0,,2097,c5fdd7b,hold margin 6 ps
+amo_slice_first_route_a,amo_slice,route,30.9,0,2.6,0,0,2097,c5fdd7b,hold margin 6 ps; extracted
+amo_slice_first_route_b,amo_slice,route,29.1,0,8.7,0,0,2137,c5fdd7b,hold margin 10 ps; sign-off FAIL only on the testbench build and runs/signoff.csv
+amo_slice_first_route_c,amo_slice,route,29.4,0,3.2,0,0,2159,c5fdd7b,barred cells set before the floorplan repair; hold margin 10 ps
+amo_slice_first_route_d,amo_slice,route,13.0,0,11.3,0,0,2244,c5fdd7b,hold margin 14 ps; 2706 hold buffers
+amo_slice_first_route,amo_slice,place,54.3,0,,,,1980,c5fdd7b,ideal clocks
+amo_slice_first_route,amo_slice,cts,7.1,0,12.0,,,2179,c5fdd7b,hold margin 12 ps; insertion 196 ps slow and 117 ps fast
+amo_slice_first_route,amo_slice,grt,28.1,0,12.0,0,,2210,c5fdd7b,192 tracks over on the first routes and none after
+amo_slice_first_route,amo_slice,route,32.0,0,10.4,0,0,2210,c5fdd7b,extracted; 68% utilization
