@@ -102,3 +102,19 @@ ci-flow: place-slice equivalence-slice check-floorplan-slice early-slice
 
 model:
 	bash model/run.sh
+
+# top level
+top-%:
+	$(MAKE) -f flow/pincoya_amo.mk $*-top
+
+# checks that every landing runs
+CI_THREADS = 8
+.PHONY: ci ci-function ci-function-slice
+ci-function:
+	signoff run -j $(CI_THREADS) signoff/pincoya_amo.toml --only lock,design,bench,mutants --out build/ci/function_top
+
+ci-function-slice:
+	signoff run -j $(CI_THREADS) signoff/amo_slice.toml --only lock,design,bench --out build/ci/function_slice
+
+ci:
+	bash .ci/run
