@@ -43,8 +43,7 @@ Whole block
 
 Top and eight slices come to 89,738 synthesized cells, against the statement's
 estimate of about 193,000 placed instances. Placement, the clock trees, repair
-buffers, taps and fill add to that count, and the final figure is in the run
-record of the routed top.
+buffers, taps and fill add to that count.
 
 These figures come from the synthesis runs of ``make counts-slice`` and
 ``make top-synth`` at commit c5fdd7b.
