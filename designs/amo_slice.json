@@ -63,7 +63,9 @@
       "+test=sleep +seed=7",
       "+test=regport +seed=8",
       "+test=translation +seed=9",
-      "+case=two_ports_one_word +seed=10"
+      "+case=two_ports_one_word +seed=10",
+      "+test=ordering +seed=11",
+      "+test=forwarding +seed=12"
     ]
   },
   "spec": null,

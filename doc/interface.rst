@@ -195,8 +195,8 @@ Where requests can meet, the outcome is as follows.
      - They execute in order, one a cycle, without a stall; each sees the previous
        one's result.
    * - A port's reply ready stays low
-     - That port's replies wait in the slices' reply buffers and the port's skid
-       buffer. Once a slice's reply buffer holds only replies for that port, the
+     - That port's replies wait in the slices' reply buffers (24 replies each)
+       and the port's skid buffer. Once a slice's reply buffer holds only replies for that port, the
        slice stops issuing, and requests of other ports to that slice wait too
        (see `Throughput and latency`_).
    * - A translation and a table write for the same segment

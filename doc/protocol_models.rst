@@ -239,7 +239,7 @@ that covers the case in the testbench.
      - Reply out of acceptance order
      - Port 1 sends A to slice 1 and B to slice 0. Both get number 0, and B is
        popped and delivered first.
-     - Each port keeps 32 requests outstanding, spread over all slices with one
+     - Run ``ordering``. Each port keeps 32 requests outstanding, spread over all slices with one
        slice slowed by same-word traffic, so that the sequence numbers wrap while
        older replies wait.
    * - ``merge_copy_without_pulse``: a pop advances only its own slice's copy
@@ -247,7 +247,7 @@ that covers the case in the testbench.
      - Port 1 sends A and B to slice 1 and then C to slice 0. Slice 1 pops A and
        advances only its own copy, and slice 0 still expects A's number, which C
        has taken, so C is delivered before B.
-     - Alternate one port's requests between two banks for more than 32
+     - Runs ``ordering`` and ``contention``. Alternate one port's requests between two banks for more than 32
        requests, with replies checked in order.
    * - ``merge_delivery_before_copies``: the pulse reaches the copies after the
        reply reaches the router
@@ -255,21 +255,21 @@ that covers the case in the testbench.
      - Port 1 sends A and B to slice 1. A is popped and delivered, and C, sent to
        slice 0, takes A's number, reaches the merge and matches the stale copy
        before B.
-     - Same test as the sequence wrap, at the outstanding limit, with every reply
+     - Run ``ordering``, as for the sequence wrap, at the outstanding limit, with every reply
        port ready.
    * - ``merge_ready_falls_late``: request ready falls one step after the
        synchronized sleep request
      - Slices asleep with a request inside
      - With nothing outstanding, the sleep request is synchronized, the
        acknowledge rises and a request is then accepted.
-     - Raise ``pwr_sleep_req`` while all four ports hold a request valid every
+     - Run ``sleep``. Raise ``pwr_sleep_req`` while all four ports hold a request valid every
        cycle with nothing outstanding. No request may be accepted after the
        acknowledge, and every accepted one is answered before it.
    * - ``merge_stop_ignored``: a slice pops for a stopped port
      - Reply path overflow
      - Port 1 sends A to slice 1 and B to slice 0. A is popped into the reply
        path, and B is popped before the port has taken A.
-     - Hold one reply ready low for a long stretch while every port sends, then
+     - Run ``contention``. Hold one reply ready low for a long stretch while every port sends, then
        release it. No reply is lost and every port resumes.
    * - ``slice_forward_immediate_only``: only the immediately older operation is
        compared while its write is pending
@@ -277,7 +277,7 @@ that covers the case in the testbench.
      - A store to word 0 issues, one cycle passes without issue, and a load of
        word 0 issues. The load reads the bank before the store's write leaves and
        returns the old value.
-     - Store then load of one word with one idle cycle between them, and with
+     - Run ``forwarding``. Store then load of one word with one idle cycle between them, and with
        gaps of 0 to 6 cycles.
    * - ``slice_window_one_cycle``: a read leaving one cycle after a write is taken
        to see it
@@ -285,5 +285,5 @@ that covers the case in the testbench.
      - A store to word 0 issues at cycle 1, an access to word 1 at cycle 3 and a
        load of word 0 at cycle 6, one cycle after the store's write left. The bank
        answers with the old value.
-     - Store then load of one word issued five cycles apart, with the bank model
+     - Run ``forwarding``. Store then load of one word issued five cycles apart, with the bank model
        returning old data inside its window.

@@ -3,6 +3,7 @@ module bank_model (
   input  int                bank,
   input  int unsigned       seed,
   input  logic              enable,
+  input  int                window_answer,
   input  logic              rd_en,
   input  logic [15:0]       rd_addr,
   output logic [63:0]       rd_data,
@@ -60,7 +61,8 @@ module bank_model (
       window_data.push_back(wr_data);
     end
 
-    // a read inside a write's window returns the old or the new value at random
+    // A read inside a write's window returns the old or the new value, at random
+    // unless window_answer asks for the oldest (1) or the newest (2).
     if (enable && rd_en) begin
       value = stored(rd_addr);
       versions = 0;
@@ -70,7 +72,12 @@ module bank_model (
       if (versions > 0) begin
         int take;
         window_reads++;
-        take = int'(random.below(32'(versions + 1)));
+        if (window_answer == 1)
+          take = 0;
+        else if (window_answer == 2)
+          take = versions;
+        else
+          take = int'(random.below(32'(versions + 1)));
         for (int i = 0; i < window_edge.size() && take > 0; i++)
           if (window_addr[i] == rd_addr) begin
             value = window_data[i];

@@ -11,6 +11,13 @@ module pincoya_tb;
   localparam int MODE_ONE_WORD = 3;
   localparam int MODE_RANDOM = 4;
   localparam int MODE_ALL_BANKS = 5;
+  localparam int MODE_ONE_BANK = 6;
+  localparam int MODE_HOT_SPREAD = 7;
+
+  // bank answer inside a write window
+  localparam int ANSWER_RANDOM = 0;
+  localparam int ANSWER_OLD = 1;
+  localparam int ANSWER_NEW = 2;
 
   // load-store traffic
   localparam int LS_IDLE = 0;
@@ -21,6 +28,23 @@ module pincoya_tb;
   // timed from a clock edge inside the block. The same holds for rrst_n and rclk.
   localparam int RESET_GRACE = 4;
   localparam int MAX_ERRORS = 20;
+
+  // A two-stage synchronizer shows a pin change at the second edge at the earliest.
+  localparam int SYNC_EDGES = 2;
+
+  // Last edge at which no router request may transfer after rst_n rises. The domain
+  // leaves reset at the fourth edge, the slices stay in reset for eight cycles after
+  // it and the clamps open one cycle later.
+  localparam int RESET_CLOSED_EDGES = RESET_RELEASE_EDGES + SLICE_RESET_CYCLES + 1;
+
+  // The same after pwr_sleep_req falls, where the clocks start after the
+  // synchronizer and the slice reset begins with them at the earliest.
+  localparam int WAKE_CLOSED_EDGES = SYNC_EDGES + SLICE_RESET_CYCLES + 2;
+
+  // Last rclk edge at which reg_ack may still be low for an access held since
+  // before rrst_n rose: the port leaves reset at the fourth edge, can see reg_req
+  // at the fifth and acknowledges two edges after that.
+  localparam int RRESET_CLOSED_EDGES = RESET_RELEASE_EDGES + 1 + QUICK_ACK_EDGES;
 
   // run options
   string test_name = "workload";
@@ -234,6 +258,7 @@ module pincoya_tb;
 
   // banks
   logic bank_enable = 1'b0;
+  int bank_answer = ANSWER_RANDOM;
 
   for (genvar k = 0; k < BANKS; k++) begin : g_bank
     bank_model u_bank (
@@ -241,6 +266,7 @@ module pincoya_tb;
       .bank(k),
       .seed(seed),
       .enable(bank_enable),
+      .window_answer(bank_answer),
       .rd_en(bk_rd_en[k]),
       .rd_addr(bk_rd_addr[k]),
       .rd_data(bk_rd_data[k]),
@@ -332,6 +358,9 @@ module pincoya_tb;
   int isolated_replies = 0;
   int checked_words = 0;
   int dropped_requests = 0;
+  longint bank_accepted [BANKS];
+  longint bank_reads [BANKS];
+  longint limit_accepts [PORTS];
   bit accepted_now [PORTS];
   bit reply_hold [PORTS];
   logic [10:0] held_tag [PORTS];
@@ -355,6 +384,7 @@ module pincoya_tb;
   int error_percent = 0;
   int one_word_bank = 0;
   logic [15:0] one_word = '0;
+  int hot_percent = 50;
   int spread_bank [PORTS];
 
   // translation scoreboard
@@ -504,6 +534,7 @@ module pincoya_tb;
 
     if (request.status == STATUS_DONE) begin
       word_operation_t op;
+      bank_accepted[bank_of(request.offset)]++;
       if (!histories.exists(request.key))
         histories[request.key] = new(request.key, current_word(request.key));
       op.port = p;
@@ -810,7 +841,7 @@ module pincoya_tb;
         end
       end
 
-      MODE_OWN_BANK, MODE_ONE_WORD, MODE_RANDOM, MODE_ALL_BANKS: begin
+      MODE_OWN_BANK, MODE_ONE_WORD, MODE_RANDOM, MODE_ALL_BANKS, MODE_ONE_BANK, MODE_HOT_SPREAD: begin
         if (port_random[p].chance(port_rate[p])) begin
           if (port_mode[p] == MODE_OWN_BANK) begin
             bank = p;
@@ -824,6 +855,21 @@ module pincoya_tb;
             bank = spread_bank[p];
             spread_bank[p] = (spread_bank[p] + 1) % BANKS;
             word = 16'(port_random[p].below(4));
+            opcode = 4'(port_random[p].below(12));
+          end else if (port_mode[p] == MODE_ONE_BANK) begin
+            bank = one_word_bank;
+            word = 16'(16'h0200 + 16'(4 * p) + 16'(port_random[p].below(4)));
+            opcode = 4'(port_random[p].below(12));
+          end else if (port_mode[p] == MODE_HOT_SPREAD && port_random[p].chance(hot_percent)) begin
+            // adds with random operands keep the serial-order search on the shared word short
+            bank = one_word_bank;
+            word = one_word;
+            opcode = OP_ADD;
+            request.operand_a = port_random[p].next();
+          end else if (port_mode[p] == MODE_HOT_SPREAD) begin
+            bank = spread_bank[p];
+            spread_bank[p] = (spread_bank[p] + 1) % BANKS;
+            word = 16'(16'h0100 + 16'(4 * p) + 16'(port_random[p].below(4)));
             opcode = 4'(port_random[p].below(12));
           end else begin
             pick_word(p, bank, word);
@@ -989,8 +1035,7 @@ module pincoya_tb;
             || (bk_wr_en[k] === 1'b1 && $isunknown({bk_wr_addr[k], bk_wr_data[k]})))
           fail($sformatf("bank %0d address or data unknown while enabled", k));
 
-      clamped = in_reset || pwr_sleep_ack
-                || (rst_n && since_release <= RESET_RELEASE_EDGES + SLICE_RESET_CYCLES - 1);
+      clamped = in_reset || pwr_sleep_ack || (rst_n && since_release <= RESET_CLOSED_EDGES);
 
       // router ready rules
       for (int p = 0; p < PORTS; p++) begin
@@ -998,7 +1043,7 @@ module pincoya_tb;
           fail($sformatf("rtr%0d_req_ready high while in reset, asleep or clamped", p));
         if (req_ready[p] && sleep_high_edges > 5)
           fail($sformatf("rtr%0d_req_ready high %0d edges after pwr_sleep_req rose", p, sleep_high_edges));
-        if (req_ready[p] && asleep_at_wake && sleep_low_edges >= 1 && sleep_low_edges <= 2 + SLICE_RESET_CYCLES)
+        if (req_ready[p] && asleep_at_wake && sleep_low_edges >= 1 && sleep_low_edges <= WAKE_CLOSED_EDGES)
           fail($sformatf("rtr%0d_req_ready high %0d edges after wake-up began", p, sleep_low_edges));
         if (rsp_valid[p] && in_reset)
           fail($sformatf("rtr%0d_rsp_valid high during reset", p));
@@ -1020,7 +1065,7 @@ module pincoya_tb;
         if (asleep_at_wake && sleep_low_edges > 40)
           fail("pwr_sleep_ack still high 40 cycles after pwr_sleep_req fell");
       end
-      if (!pwr_sleep_ack && asleep_at_wake && sleep_low_edges >= 1 && sleep_low_edges <= SLICE_RESET_CYCLES + 2)
+      if (!pwr_sleep_ack && asleep_at_wake && sleep_low_edges >= 1 && sleep_low_edges <= WAKE_CLOSED_EDGES)
         fail($sformatf("pwr_sleep_ack fell %0d edges after pwr_sleep_req fell", sleep_low_edges));
 
       // translation port during reset and the sweep
@@ -1077,6 +1122,10 @@ module pincoya_tb;
       isolated = accepted_here == 1 && total_outstanding() == 0;
       for (int p = 0; p < PORTS; p++)
         if (req_valid[p] && req_ready[p]) begin
+          if (pwr_sleep_ack)
+            fail($sformatf("port %0d accepted a request while pwr_sleep_ack was high", p));
+          if (in_flight[p].size() == MAX_OUTSTANDING - 1)
+            limit_accepts[p]++;
           accept_request(p, isolated && rsp_ready_percent[p] == 100);
           accepted_now[p] = 1'b1;
         end
@@ -1085,6 +1134,7 @@ module pincoya_tb;
       for (int k = 0; k < BANKS; k++) begin
         if (bk_rd_en[k]) begin
           int key;
+          bank_reads[k]++;
           key = word_key(k, bk_rd_addr[k]);
           if (!in_flight_at(key))
             fail($sformatf("bank %0d read of word %h with no operation in flight", k, bk_rd_addr[k]));
@@ -1199,22 +1249,29 @@ module pincoya_tb;
 
   // register port protocol
   int rreset_low_edges = 0;
+  int rsince_release = 0;
   bit rreset_acted = 1'b0;
   logic ack_before = 1'b0;
   logic req_before = 1'b0;
   logic [31:0] rdata_before = '0;
 
   always @(posedge rclk) begin
-    if (!rrst_n)
+    if (!rrst_n) begin
       rreset_low_edges++;
-    else
+      rsince_release = 0;
+    end else begin
       rreset_low_edges = 0;
+      if (rsince_release < 1000000)
+        rsince_release++;
+    end
     if (rreset_low_edges == 2 * RESET_GRACE)
       rreset_acted = 1'b1;
     if (rreset_acted && rreset_low_edges >= RESET_GRACE && reg_ack !== 1'b0)
       fail("reg_ack not low during rrst_n");
     if (rreset_acted && $isunknown(reg_ack))
       fail("reg_ack unknown");
+    if (rreset_acted && rrst_n && rsince_release <= RRESET_CLOSED_EDGES && reg_ack !== 1'b0)
+      fail($sformatf("reg_ack high %0d rclk edges after rrst_n rose", rsince_release));
     if (reg_ack === 1'b1 && $isunknown(reg_rdata))
       fail("reg_rdata unknown while reg_ack is high");
     if (rreset_low_edges == 0 && reset_acted) begin
@@ -1548,6 +1605,25 @@ module pincoya_tb;
       fail("ls_req_ready did not rise after the invalidation sweep");
   endtask
 
+  task automatic wait_sleep_ack(input int limit);
+    int waited;
+    waited = 0;
+    while (!pwr_sleep_ack && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!pwr_sleep_ack)
+      fail($sformatf("pwr_sleep_ack did not rise within %0d cycles", limit));
+  endtask
+
+  function automatic longint accepted_sum();
+    longint total;
+    total = 0;
+    for (int p = 0; p < PORTS; p++)
+      total += accepted_total[p];
+    return total;
+  endfunction
+
   task automatic start_measure();
     measure_cycles = 0;
     measure_replies = 0;
@@ -1792,16 +1868,119 @@ module pincoya_tb;
       read_entry(2);
       reg_check(ADDR_ID);
     end
+    access_across_rrst();
+    reg_check(ADDR_ID);
     wait_cycles(200);
     stop_traffic();
     reg_check(ADDR_STATUS);
   endtask
 
+  // an ID read raised inside rrst_n and held across its release
+  task automatic access_across_rrst();
+    int edges;
+    @(negedge rclk);
+    rrst_n = 1'b0;
+    repeat (3) @(negedge rclk);
+    reg_req = 1'b1;
+    reg_write = 1'b0;
+    reg_addr = ADDR_ID;
+    reg_wdata = '0;
+    repeat (7) @(negedge rclk);
+    #(0.3);
+    rrst_n = 1'b1;
+    edges = 0;
+    while (reg_ack !== 1'b1 && edges < 4000) begin
+      @(posedge rclk);
+      edges++;
+    end
+    if (reg_ack !== 1'b1)
+      fail("no reg_ack for an access held across rrst_n");
+    else if (reg_rdata != ID_VALUE)
+      fail($sformatf("ID read across rrst_n returned %h", reg_rdata));
+    reg_accesses++;
+    @(negedge rclk);
+    reg_req = 1'b0;
+    edges = 0;
+    while (reg_ack !== 1'b0 && edges < 4000) begin
+      @(posedge rclk);
+      edges++;
+    end
+    if (reg_ack !== 1'b0)
+      fail("reg_ack stayed high after the access held across rrst_n");
+  endtask
+
   task automatic test_sleep();
+    int drained_trials;
+    int closed_trials;
     power_on();
     program_table();
     wait_table_ready();
     all_ready();
+
+    // sleep requested with nothing outstanding, every port valid each cycle from a
+    // few edges before the readies fall to after
+    drained_trials = 0;
+    closed_trials = 0;
+    for (int start = 0; start < 8; start++) begin
+      longint accepted_before;
+      accepted_before = accepted_sum();
+      #(0.05 + 0.11 * start);
+      pwr_sleep_req = 1'b1;
+      wait_cycles(start);
+      for (int p = 0; p < PORTS; p++) begin
+        port_mode[p] = MODE_OWN_BANK;
+        port_rate[p] = 100;
+      end
+      wait_sleep_ack(400);
+      wait_cycles(10);
+      if (accepted_sum() > accepted_before)
+        drained_trials++;
+      else
+        closed_trials++;
+      for (int p = 0; p < PORTS; p++)
+        watch_first_ready[p] = 1'b1;
+      #(0.29);
+      pwr_sleep_req = 1'b0;
+      wait_cycles(40);
+      for (int p = 0; p < PORTS; p++) begin
+        if (watch_first_ready[p])
+          fail($sformatf("port %0d never became ready after wake-up", p));
+        port_mode[p] = MODE_IDLE;
+      end
+      wait_router_idle(500);
+    end
+
+    // the sleep request returns while the wake-up sequence runs, every port valid
+    for (int p = 0; p < PORTS; p++)
+      port_mode[p] = MODE_OWN_BANK;
+    #(0.21);
+    pwr_sleep_req = 1'b1;
+    wait_sleep_ack(400);
+    for (int delay = 6; delay < 22; delay++) begin
+      longint accepted_before;
+      accepted_before = accepted_sum();
+      #(0.13);
+      pwr_sleep_req = 1'b0;
+      wait_cycles(delay);
+      #(0.09 * (delay % 4));
+      pwr_sleep_req = 1'b1;
+      wait_sleep_ack(400);
+      wait_cycles(6);
+      if (accepted_sum() > accepted_before)
+        drained_trials++;
+      else
+        closed_trials++;
+    end
+    $display("sleep-entry trials %0d with requests to drain, %0d without", drained_trials, closed_trials);
+    if (drained_trials == 0 || closed_trials == 0)
+      fail($sformatf("sleep-entry sweep gave %0d trials with acceptances and %0d without, expected both",
+                     drained_trials, closed_trials));
+    #(0.17);
+    pwr_sleep_req = 1'b0;
+    wait_cycles(40);
+    for (int p = 0; p < PORTS; p++)
+      port_mode[p] = MODE_IDLE;
+    wait_router_idle(500);
     ls_mode = LS_STREAM;
     ls_rate = 100;
     for (int p = 0; p < PORTS; p++) begin
@@ -2007,6 +2186,135 @@ module pincoya_tb;
                      translations_faulted));
   endtask
 
+  task automatic test_ordering();
+    int least_limit_accepts;
+    power_on();
+    wait_table_ready();
+    all_ready();
+
+    // every port at its outstanding limit over all slices, one slice hot on one word
+    one_word_bank = int'(test_random.below(BANKS));
+    one_word = 16'(test_random.next()) | 16'h8000;
+    hot_percent = 50;
+    for (int p = 0; p < PORTS; p++) begin
+      port_mode[p] = MODE_HOT_SPREAD;
+      port_rate[p] = 100;
+    end
+    wait_cycles(300);
+
+    // Slow reply ports keep every port at its limit. The hot share is lowered first,
+    // because a full reply buffer in the hot slice would stall the ports below it.
+    hot_percent = 15;
+    for (int p = 0; p < PORTS; p++)
+      rsp_ready_percent[p] = 40 + int'(test_random.below(20));
+    wait_cycles(800);
+    for (int p = 0; p < PORTS; p++)
+      rsp_hold_low[p] = 1'b1;
+    wait_cycles(60);
+    all_ready();
+    wait_cycles(300);
+    for (int p = 0; p < PORTS; p++)
+      port_mode[p] = MODE_IDLE;
+    wait_router_idle(2000);
+
+    least_limit_accepts = int'(limit_accepts[0]);
+    for (int p = 0; p < PORTS; p++) begin
+      if (limit_accepts[p] < least_limit_accepts)
+        least_limit_accepts = int'(limit_accepts[p]);
+      if (max_outstanding[p] != MAX_OUTSTANDING)
+        fail($sformatf("port %0d reached %0d outstanding, expected %0d", p, max_outstanding[p], MAX_OUTSTANDING));
+    end
+    $display("requests accepted at the outstanding limit %0d/%0d/%0d/%0d", limit_accepts[0], limit_accepts[1],
+             limit_accepts[2], limit_accepts[3]);
+    if (least_limit_accepts < MAX_OUTSTANDING)
+      fail($sformatf("a port took only %0d requests at its outstanding limit, less than one turn of its sequence numbers",
+                     least_limit_accepts));
+
+    // Each slice in turn gets every port's requests with every reply port held, so its
+    // reply buffer fills and it must stop issuing with requests still queued.
+    for (int k = 0; k < BANKS; k++) begin
+      longint accepted_before;
+      longint reads_before;
+      one_word_bank = k;
+      accepted_before = bank_accepted[k];
+      reads_before = bank_reads[k];
+      for (int p = 0; p < PORTS; p++) begin
+        rsp_hold_low[p] = 1'b1;
+        port_mode[p] = MODE_ONE_BANK;
+      end
+      wait_cycles(200);
+      if (bank_reads[k] - reads_before >= bank_accepted[k] - accepted_before)
+        fail($sformatf("slice %0d issued all %0d requests with every reply port held", k,
+                       bank_accepted[k] - accepted_before));
+      for (int p = 0; p < PORTS; p++) begin
+        port_mode[p] = MODE_IDLE;
+        rsp_hold_low[p] = 1'b0;
+      end
+      wait_router_idle(2000);
+    end
+  endtask
+
+  // a store, then a load of the same word after 0 to 6 idle cycles, from one port
+  task automatic test_forwarding();
+    int window_before;
+    int spacing_checked;
+    power_on();
+    wait_table_ready();
+    all_ready();
+    for (int p = 0; p < PORTS; p++)
+      port_mode[p] = MODE_DIRECTED;
+    spacing_checked = 0;
+
+    for (int answer = ANSWER_RANDOM; answer <= ANSWER_NEW; answer++) begin
+      bank_answer = answer;
+      window_before = window_reads();
+      for (int gap = 0; gap <= 6; gap++)
+        for (int variant = 0; variant < 4; variant++) begin
+          int bank;
+          logic [15:0] word;
+          int key;
+          int count;
+          bank = int'(test_random.below(BANKS));
+          word = 16'(test_random.next()) & 16'h7FFF;
+          key = word_key(bank, word);
+
+          // Requests are queued between a rising and a falling edge, so each is accepted
+          // exactly its delay after the store. Odd variants add an access to another
+          // word of the bank two cycles after the store.
+          @(posedge clk);
+          #(0.05);
+          send_directed(0, offset_of(bank, word), OP_STORE, test_random.operand(), 64'd0, 0);
+          if (variant % 2 == 1 && gap >= 2)
+            send_directed(0, offset_of(bank, word | 16'h8000), OP_ADD, test_random.operand(), 64'd0, 2);
+          send_directed(0, offset_of(bank, word), OP_LOAD, 64'd0, 64'd0, gap + 1);
+          wait_router_idle(200);
+
+          if (!histories.exists(key)) begin
+            fail($sformatf("no operation recorded for bank %0d word %h", bank, word));
+            continue;
+          end
+          count = histories[key].ops[0].size();
+          if (count < 2 || histories[key].ops[0][count - 2].opcode != OP_STORE
+              || histories[key].ops[0][count - 1].opcode != OP_LOAD)
+            fail($sformatf("store and load of %s not found in the history", histories[key].name()));
+          else if (histories[key].ops[0][count - 1].accepted - histories[key].ops[0][count - 2].accepted
+                   != longint'(gap + 1))
+            fail($sformatf("load accepted %0d cycles after the store, intended %0d",
+                           histories[key].ops[0][count - 1].accepted - histories[key].ops[0][count - 2].accepted,
+                           gap + 1));
+          else
+            spacing_checked++;
+        end
+      $display("answer mode %0d: %0d loads read inside the store's write window", answer,
+               window_reads() - window_before);
+      if (window_reads() == window_before)
+        fail($sformatf("no load read its word inside the store's write window with answer mode %0d", answer));
+    end
+    bank_answer = ANSWER_RANDOM;
+    $display("store and load pairs at their intended spacing %0d", spacing_checked);
+    stop_traffic();
+  endtask
+
   // directed cases, one item per line of tests/cases/NAME.hex:
   // kind[191:184] delay[183:168] port[167:160] opcode[159:152] offset[151:128] a[127:64] b[63:0]
   // kind 1 request, 2 reply ready (a[0]), 3 wait for idle, 4 pwr_sleep_req (a[0]), 0 end
@@ -2104,7 +2412,12 @@ module pincoya_tb;
       accepted_total[p] = 0;
       replied_total[p] = 0;
       max_outstanding[p] = 0;
+      limit_accepts[p] = 0;
       spread_bank[p] = p;
+    end
+    for (int k = 0; k < BANKS; k++) begin
+      bank_accepted[k] = 0;
+      bank_reads[k] = 0;
     end
     ls_random = new(seed, 32'h100);
     ready_random = new(seed, 32'h200);
@@ -2151,6 +2464,14 @@ module pincoya_tb;
       "translation": begin
         run_limit = 20000;
         test_translation();
+      end
+      "ordering": begin
+        run_limit = 30000;
+        test_ordering();
+      end
+      "forwarding": begin
+        run_limit = 20000;
+        test_forwarding();
       end
       "case": begin
         run_limit = 60000;

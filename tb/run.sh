@@ -34,6 +34,8 @@ runs=(
   "+test=regport +seed=8"
   "+test=translation +seed=9"
   "+case=two_ports_one_word +seed=10"
+  "+test=ordering +seed=11"
+  "+test=forwarding +seed=12"
 )
 
 if [[ ${1:-} == --poppy ]]; then
