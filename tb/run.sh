@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Usage: tb/run.sh                 build, then every run
 #        tb/run.sh +test=sleep ... build, then one run with these plusargs
-#        tb/run.sh --poppy +test=sleep +seed=7
+#        tb/run.sh --four-state +test=sleep +seed=7
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
@@ -38,9 +38,9 @@ runs=(
   "+test=forwarding +seed=12"
 )
 
-if [[ ${1:-} == --poppy ]]; then
+if [[ ${1:-} == --four-state ]]; then
   shift
-  exec poppy sim -f "$build/files.f" --top pincoya_tb --timescale 1ns/1ps --threads 4 --build-threads 4 "$@" +period_ns=$period
+  exec tools/four_state_sim.sh "$build/files.f" pincoya_tb "$@" +period_ns=$period
 fi
 
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
