@@ -111,7 +111,7 @@ top-%:
 CI_THREADS = 8
 .PHONY: ci ci-function ci-function-slice
 ci-function:
-	signoff run -j $(CI_THREADS) signoff/pincoya_amo.toml --only lock,design,bench,mutants --out build/ci/function_top
+	signoff run -j $(CI_THREADS) signoff/pincoya_amo.toml --only lock,design,bench,mutants,coverage --out build/ci/function_top
 
 ci-function-slice:
 	signoff run -j $(CI_THREADS) signoff/amo_slice.toml --only lock,design,bench --out build/ci/function_slice
