@@ -29,6 +29,7 @@ SLICE_DEPTHS = 8 16 24
 SLICE_THREADS = 4
 
 include tools/tools.mk
+include tests/tests.mk
 
 .PHONY: synth-slice floorplan-slice place-slice cts-slice route-slice views-slice gds-slice signoff-slice
 .PHONY: picture-slice equivalence-slice early-slice check-floorplan-slice counts-slice ci-flow model
