@@ -444,17 +444,20 @@ the north and south edges hold the bank-port clamps.
 Sizes
 ~~~~~
 
-Every figure in this table is a first estimate, and the first synthesis replaces
-it.
+The first estimates below were made before any synthesis. The measured column
+comes from the first synthesis and the floorplan built on it (the run records
+First synthesis and Slice first route, at commit c5fdd7b).
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - First estimate
+     - Measured
      - Basis
    * - Spine height
      - 70 um
+     - 70.2 um
      - About 1,250 long nets run along the spine (684 request wires east, 312
        reply and 208 translated-request wires west, with credits, delivery
        pulses and stops). They use M4 and M6 only, since M2 is too resistive and
@@ -465,9 +468,11 @@ it.
        1,250 / (26 x 0.7) = 69 um, rounded to 70 um.
    * - Slice cell area
      - 2,000 to 2,400 um2
+     - 1,589 um2 synthesized, 2,194 um2 routed
      - Itemized below.
    * - Slice outline
      - 70 x 52 um (3,640 um2)
+     - 68.148 x 51.300 um (core 65.99 x 49.14 um)
      - At 58% utilization the itemized area needs 2,000 / 0.58 = 3,450 to
        2,400 / 0.58 = 4,140 um2. The outline holds 3,640 x 0.58 = 2,110 um2 of
        cells, the lower part of the range. Its aspect follows from the 2:1
@@ -475,6 +480,7 @@ it.
        is its height plus about 18 um.
    * - West strip
      - 35 um
+     - 35.05 um
      - About 1,500 router-port flip-flops (the ports' input and output
        registers), at 1,500 x 0.365 = 547 um2 of scan flip-flops and as much
        again for multiplexers and buffers, need 1,094 / 0.58 = 1,890 um2. Kept
@@ -484,6 +490,7 @@ it.
        to slices 0 and 4.
    * - East column
      - 26 um
+     - 30.19 um
      - The SRAM, 16.72 x 84 um, is unrotated with its pin edge facing the
        translation logic in the spine. 16.72 um, a 2 um halo on each side and
        5 um beside the pin edge for the entry register make 25.7 um. The
@@ -491,16 +498,19 @@ it.
        port, power control and test logic south of it.
    * - Edge strips
      - 4 um
+     - 4.05 um
      - A slice's 98 bank output clamps and 64 read-data buffers take about
        98 x 0.087 + 64 x 0.058 = 12 um2 of the 280 um2 of strip beside it. The
        height is set by placing each clamp under its pin with rows to spare, not
        by area, and 14 rows of 0.27 um are rounded up to 4 um.
    * - Channels
      - 8 um (12 at most)
+     - 8.0 um
      - A 2 um keep-out on each slice side and 4 um of top rows for the clamp
        enable and scan buffers and the VDD via stacks down to the edge strips.
    * - Die
      - 365 x 182 um (2.0:1)
+     - 361.8 x 180.9 um (2.0:1)
      - Width 35 + 4 x 70 + 3 x 8 + 26 = 365 um, height 4 + 52 + 70 + 52 + 4 =
        182 um, about 360 x 180 um.
 
