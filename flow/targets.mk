@@ -1,0 +1,95 @@
+# Flat timing across both levels, and the targets that sign-off does not
+# measure. Run alone (make -f), this file takes the tool layer itself.
+
+ifeq ($(origin ORFS),undefined)
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+include tools/tools.mk
+.DEFAULT_GOAL := check-targets
+endif
+
+TARGETS_BUILD = build/targets
+TARGETS_THREADS = 4
+
+# inputs, each of which can be set on make's command line
+FINAL_TOP_NETLIST ?= build/top/final.v
+FINAL_SLICE_NETLIST ?= build/amo_slice/final.v
+FINAL_TOP_DEF ?= build/top/final.def
+FINAL_SLICE_DEF ?= build/amo_slice/final.def
+SLICE_FLOORPLAN_DEF ?= build/amo_slice/floorplan.def
+SLICE_PLACED_DEF ?= build/amo_slice/placed.def
+TARGETS_SLICE_LEF ?= build/amo_slice/views/amo_slice.lef
+TARGETS_SDC_DIR ?= constraints/pincoya_amo
+
+# Sign-off's extraction also counts the resistance of the vias. It is taken
+# where it is newer than the level's layout, the flow's own otherwise.
+# $(call newer_spef,SIGN-OFF SPEF,LAYOUT,FLOW SPEF)
+newer_spef = $(shell if [ $(1) -nt $(2) ]; then echo $(1); else echo $(3); fi)
+FINAL_TOP_SPEF ?= $(call newer_spef,build/signoff/pincoya_amo/parasitics/SS.spef,$(FINAL_TOP_DEF),build/top/final.spef)
+FINAL_SLICE_SPEF ?= $(call newer_spef,build/signoff/amo_slice/parasitics/SS.spef,$(FINAL_SLICE_DEF),build/amo_slice/final.spef)
+
+# the specification's limits
+SLVT_LIMIT ?= 25
+UTILIZATION_TARGET ?= 58
+CHANNEL_LIMIT ?= 12
+CLOCK_INSERTION_LIMIT ?= 595
+CLOCK_SKEW_LIMIT ?= 100
+
+# libraries of each corner
+# The kit's clock gate carries a when condition on ENA and SE in its timing
+# arcs, and OpenSTA passes no rising edge through a gate whose SE is held at 1,
+# which leaves the registers behind it untimed in shift mode. Run-time copies
+# of the sequential libraries drop the condition.
+TARGETS_SRAM_LIB = $(ASAP7_LIB_DIR)/fakeram_256x128.lib
+# $(call corner_libs,SS|TT|FF)
+corner_libs = $(foreach lib,$(call asap7_libs,$(1)),$(if $(findstring _SEQ_,$(lib)),$(TARGETS_BUILD)/liberty/$(notdir $(lib)),$(lib))) \
+  $(TARGETS_SRAM_LIB)
+TARGETS_LIBS = $(sort $(foreach kit,SS TT FF,$(call corner_libs,$(kit))))
+
+$(TARGETS_BUILD)/liberty/%.lib: $(ASAP7_LIB_DIR)/%.lib
+	@mkdir -p $(dir $@)
+	sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@
+
+# sessions: one for each mode and corner, one for each corner of the tree
+TIMING_MODES = func slices_off shift
+TIMING_CORNERS = slow fast
+CLOCK_CORNERS = slow typical fast
+corner_kit = $(patsubst slow,SS,$(patsubst typical,TT,$(patsubst fast,FF,$(1))))
+TIMING_RESULTS = $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(TARGETS_BUILD)/timing/$(mode)-$(corner)/results.tsv))
+CLOCK_RESULTS = $(foreach corner,$(CLOCK_CORNERS),$(TARGETS_BUILD)/clock/$(corner)/results.tsv)
+LAYOUT_RESULTS = $(TARGETS_BUILD)/layout/results.tsv
+
+FLAT_INPUTS = $(FINAL_TOP_NETLIST) $(FINAL_SLICE_NETLIST) $(FINAL_TOP_SPEF) $(FINAL_SLICE_SPEF) flow/targets/load_flat.tcl \
+  $(wildcard $(TARGETS_SDC_DIR)/*.sdc) $(TARGETS_LIBS)
+FLAT_ENVIRONMENT = TOP_NETLIST=$(FINAL_TOP_NETLIST) SLICE_NETLIST=$(FINAL_SLICE_NETLIST) \
+  TOP_SPEF=$(FINAL_TOP_SPEF) SLICE_SPEF=$(FINAL_SLICE_SPEF)
+
+# A failed session leaves no results, which the summary counts as a miss, so
+# every session is run before the summary.
+TARGETS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k -j $(TARGETS_THREADS)
+
+.PHONY: flat-timing check-targets
+flat-timing:
+	-$(TARGETS_MAKE) $(TIMING_RESULTS)
+	@python3 flow/targets/summary.py $(TIMING_RESULTS)
+
+check-targets:
+	-$(TARGETS_MAKE) $(CLOCK_RESULTS) $(LAYOUT_RESULTS)
+	@python3 flow/targets/summary.py $(CLOCK_RESULTS) $(LAYOUT_RESULTS)
+
+# SLVT share, utilization, channels and routing layers
+ASAP7_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
+TARGETS_LEFS = $(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(TARGETS_SLICE_LEF) $(ASAP7_LEF_DIR)/fakeram_256x128.lef
+
+$(LAYOUT_RESULTS): $(FINAL_TOP_NETLIST) $(FINAL_SLICE_NETLIST) $(FINAL_TOP_DEF) $(FINAL_SLICE_DEF) $(SLICE_FLOORPLAN_DEF) \
+  $(SLICE_PLACED_DEF) $(TARGETS_SLICE_LEF) flow/targets/check_targets.py
+	@mkdir -p $(dir $@)
+	@rm -f $@
+	python3 flow/targets/check_targets.py --top-netlist $(FINAL_TOP_NETLIST) --slice-netlist $(FINAL_SLICE_NETLIST) \
+	  --top-def $(FINAL_TOP_DEF) --slice-floorplan-def $(SLICE_FLOORPLAN_DEF) --slice-placed-def $(SLICE_PLACED_DEF) \
+	  --slice-final-def $(FINAL_SLICE_DEF) --lef $(TARGETS_LEFS) --slvt-limit $(SLVT_LIMIT) \
+	  --utilization-target $(UTILIZATION_TARGET) --channel-limit $(CHANNEL_LIMIT) \
+	  --results $@.new > $(dir $@)check_targets.log; mv $@.new $@
+
+include tools/targets.mk
