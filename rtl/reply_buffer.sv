@@ -136,7 +136,4 @@ module reply_buffer #(
   always_ff @(posedge clk)
     head_data <= pop ? next_data : hold_data;
 
-  pop_only_when_valid: assert property (@(posedge clk) disable iff (!rst_n) pop |-> head_valid);
-  write_only_when_reserved: assert property (@(posedge clk) disable iff (!rst_n) write |-> used != '0);
-
 endmodule

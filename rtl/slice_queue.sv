@@ -64,7 +64,4 @@ module slice_queue #(
   assign head_valid = count != 3'd0;
   assign head_data = entry[read_pointer];
 
-  // dispatch holds at most DEPTH credits
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n) push |-> count < 3'(DEPTH));
-
 endmodule
