@@ -47,8 +47,8 @@ without edits.
      - 1.080
    * - Slice, from its abstract
      - 68.148 x 51.300
-   * - Slice columns, west edges
-     - 35.046, 111.186, 187.326, 263.466
+   * - Slice columns, west edges (snapped to the M5 tracks)
+     - 35.088, 111.216, 187.344, 263.472
    * - South row, north row (bottom edges)
      - 4.050, 125.550
    * - Spine
@@ -61,8 +61,8 @@ without edits.
      - 4.050
    * - East column
      - 30.186
-   * - SRAM ``fakeram_256x128``, R0, lower left
-     - 342.036, 48.600 (16.720 x 84.000)
+   * - SRAM ``fakeram_256x128``, R0, lower left (snapped to the M4 tracks)
+     - 342.036, 48.624 (16.720 x 84.000)
    * - Router pin band, west edge
      - 54.5 to 126.4
    * - Load-store pins, east edge
@@ -72,15 +72,20 @@ without edits.
    * - ``clk``, ``rst_n``, west edge
      - 6.0, 8.0
 
-The standard cells of the top take about 5,600 um2, 16% of the core that the
-macros leave free. The rest of that area serves the spine's wiring.
+The standard cells of the top take 6,256 um2 when placed with scan and 7,550
+um2 once routed, 18% and 22% of the 34,900 um2 of core that the macros
+leave free. The rest of that area serves the spine's wiring.
 
 Macros and pins
 ---------------
 
 The slices and the SRAM are placed by instance name and fixed before the pins.
 The SRAM stands unrotated at the east end of the spine, centred on it, so that
-its pin edge (west, M4) faces the translation logic.
+its pin edge (west, M4) faces the translation logic. Each macro is moved from
+its computed origin to the nearest place where its pins lie on the routing
+tracks of their layers (M5 for the slices, M4 for the SRAM), because the
+router cannot reach a pin between two tracks. This moves the slices by at
+most 0.042 um and the SRAM by 0.024 um.
 
 The 1,192 router pins go on M4 and M6 along the west edge, two tracks apart,
 which gives about 18 pins a micron. Their band is centred on the spine and made
@@ -92,11 +97,113 @@ its height: load-store above it, and the register port, power control, test
 ports, ``rclk`` and ``rrst_n`` below it. ``clk`` and ``rst_n`` enter at the
 southwest corner.
 
+Each clamp of a slice output is placed just outside the slice, at the pin
+that it clamps, after the first global placement and held there. The wire from
+the pin to the clamp and the clamp itself are kept out of every repair, so no
+cell of the top on VDD stands between a slice output and its clamp. A port
+buffer follows each clamp that drives a bank port.
+
 Routing layers
 --------------
 
 The top routes signals on M2 to M7. The slices use M1 to M6, and the top
-crosses them on M7 only. M8 and M9 carry the top's grid.
+crosses them on M7 only. M8 and M9 carry the top's grid. Clock nets start on
+M4.
+
+Placement
+---------
+
+Placement is timing driven at a target density of 0.25. The placer also
+swells cells where its own routing estimate passes 80% of the tracks, because
+the spine's east-west nets fill M4 and M6 to between 90% and 100% in the
+middle of its west half, where the four router ports meet the crossbar. The
+global route of the placed top is the check of the spine's wiring: its map of
+M4 and M6 use in 10 x 5 um bins is ``build/top/groute_spine.txt``, drawn in
+``runs/pincoya_amo_spine_congestion.png``.
+
+Scan chains
+-----------
+
+After the floorplan every flip-flop of the top becomes the scan flip-flop of
+the same drive and threshold. The four flip-flops with an asynchronous clear,
+the first two stages of each reset synchronizer, have no scan twin and stay
+out of the chains. After a first global placement the chains are stitched by
+location.
+
+.. list-table:: Top-level scan chains
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flip-flops
+     - Order
+   * - ``scan_in[16]`` to ``scan_out[16]``
+     - ``clk``
+     - 4,333
+     - west half of the clk flip-flops (cut at the median x)
+   * - ``scan_in[17]`` to ``scan_out[17]``
+     - ``clk``
+     - 4,334
+     - east half
+   * - ``scan_in[18]`` to ``scan_out[18]``
+     - ``rclk``
+     - 185
+     - all rclk flip-flops
+   * - ``scan_in[15:0]`` to ``scan_out[15:0]``
+     - ``clk``
+     - in the slices
+     - wired in the RTL, two a slice, through the clamps
+
+Each chain walks columns eight rows wide, north and south in turn, so that
+its wires use the vertical layers, which the spine leaves nearly empty. A
+synchronizer's first stage (one whose data comes from an asynchronous input
+or from the other clock) is stitched directly ahead of its second stage, so it
+feeds no other flip-flop and never ends a chain. The spare scan outputs keep
+the port buffers that synthesis gave them. ``scan_en`` reaches the scan
+flip-flops, the clock gates and the slices through a buffer tree of 24 loads a
+buffer, built by location. The layout is timed with ``scan_en`` and
+``test_mode`` free (``constraints/pincoya_amo/flow.sdc``), so that the repairs
+see the tree's slew and the shift paths' hold.
+
+Clock tree
+----------
+
+``clk`` enters at the southwest corner. The tree is built from that pin over
+the whole die and reaches the top's registers and the eight slice clock gates.
+Each slice's clock gate is placed in the spine at the middle of the slice's
+spine edge, next to the slice clock pin, and fixed there before the tree is
+built, so the gated net to the slice is a stub. The tree is balanced with the
+slices' internal tree delay from their timing views, so the slice clock pins
+are reached early by that delay and the slices' registers land among the
+top's. The SRAM's clock pin is taken off before the tree and then joins the
+leaf net of the nearest register that no clock gate serves, because the tree
+builder would otherwise clock it with the macros, early against the registers
+that it talks to. ``rclk`` gets its own small tree at the east end. Timing is
+repaired after the tree with the constraints read again, at both corners, with
+a hold margin of 12 ps.
+
+.. list-table:: Clock arrival after routing and extraction (ps)
+   :header-rows: 1
+
+   * - Corner
+     - Earliest slice clock pin
+     - Every ``clk`` register, slices included
+     - Spread, no derates
+     - Spread, 5% derates
+   * - slow
+     - 220
+     - 364 to 423
+     - 59
+     - 94
+   * - fast
+     - 135
+     - 220 to 259
+     - 39
+     - 60
+
+Insertion delay is at most 444 ps with derates, against 595 ps, and the
+spread across both levels stays under 100 ps at each corner. ``rclk`` arrives
+at 81 to 90 ps (slow).
 
 Power grid
 ----------
@@ -115,7 +222,7 @@ VSS is shared.
      - rails on VDD and VSS
    * - M5
      - spine, strips, channels, east column
-     - 0.12 um, VDD and VSS pairs at a 5.4 um pitch
+     - 0.12 um, VDD and VSS alternating every 2.7 um, each net at a 5.4 um pitch
    * - M7
      - over each slice
      - 0.544 um, VDD_SW and VSS at an 8.64 um pitch, on the slice's M6 supply straps
@@ -138,6 +245,12 @@ and from M6 to M7 use a cut pitch of 0.08 um and those from M8 to M9 0.114 um,
 because the default via arrays break the kit's spacing rules there. The
 floorplan step stops unless each of VDD, VDD_SW and VSS is in one piece.
 
+The grid is drawn to leave the spine's east-west tracks free. Every M5 strap
+takes an M4 pad at each rail that it meets, so the VDD and VSS straps stand
+half a pitch apart and no routing cell holds the pads of both. The stack from
+M5 to M8 keeps two rows of cuts, which gives M6 pads 0.13 um tall in place
+of the 1.57 um that a stack as wide as the M8 strap takes.
+
 Bumps
 -----
 
@@ -148,4 +261,14 @@ and VSS, alternating along each row. A VSS bump covers three VSS straps. A
 power bump covers a VDD strap between two VDD_SW straps, so every row's bump
 lands on its own net. The floorplan step checks that each bump, taken as a
 16 um pad, covers a strap of its net, and writes the feed points that sign-off
-uses as power sources.
+uses as power sources: five points 3 um apart along each strap under the pad,
+since the pad meets the strap along its whole height.
+
+The five VDD bumps of the spine row feed the whole of VDD, that is the spine,
+the edge strips, the channels and the east column. With them the static drop
+on VDD is 3.10% at the workload's power, against the top's 2.0%, and it is
+largest north of the spine, at the east column's north end. The drop is
+spread over the whole stack: halving the resistance of M8, M9 and the vias
+from M5 to M9 together takes off only a third of it, and halving that of the
+rails, the M5 straps and the vias below them a fifth. Meeting the limit needs
+more VDD feed points, in the bump map, and not wider straps.

@@ -8,6 +8,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 .DEFAULT_GOAL := place-top
 endif
+include tools/top_flow.mk
 
 ifeq ($(origin stamp),undefined)
 # $(call stamp,FILE,INPUT FILES,SETTINGS)
@@ -22,10 +23,18 @@ TOP = pincoya_amo
 TOP_BUILD = build/top
 TOP_FLOW = flow/pincoya_amo
 TOP_FUNC_SDC = constraints/pincoya_amo/func.sdc
+TOP_LAYOUT_SDC = constraints/pincoya_amo/flow.sdc
 TOP_FLOW_SDC = $(TOP_FUNC_SDC) constraints/pincoya_amo/clocks.sdc constraints/pincoya_amo/interface.sdc
-TOP_FLOORPLAN_HOOKS = $(addprefix $(TOP_FLOW)/,config.mk outline.tcl macros.tcl pins.tcl power_grid.tcl write_floorplan.tcl bumps.csv)
-TOP_PLACE_HOOKS = $(addprefix $(TOP_FLOW)/,config.mk place_report.tcl)
-TOP_THREADS = 4
+TOP_FLOORPLAN_HOOKS = $(addprefix $(TOP_FLOW)/,config.mk outline.tcl macros.tcl after_floorplan.tcl pins.tcl power_grid.tcl \
+  write_floorplan.tcl bumps.csv) flow/scan/swap.tcl flow/amo_slice/dont_use.tcl
+TOP_PLACE_HOOKS = $(addprefix $(TOP_FLOW)/,config.mk scan_stitch.tcl clamps.tcl place_report.tcl) flow/scan/chains.tcl \
+  flow/amo_slice/scan_enable_tree.tcl
+TOP_CTS_HOOKS = $(addprefix $(TOP_FLOW)/,config.mk clock_tree.tcl after_tree.tcl clock_report.tcl) \
+  flow/amo_slice/summary.tcl
+TOP_ROUTE_HOOKS = $(addprefix $(TOP_FLOW)/,config.mk route_report.tcl clock_report.tcl) flow/amo_slice/summary.tcl
+TOP_FINAL_HOOKS = $(addprefix $(TOP_FLOW)/,config.mk layer_rc.tcl final_report.tcl clock_report.tcl) \
+  flow/amo_slice/summary.tcl
+TOP_THREADS = 8
 
 # The slice is a black box here, so its own source stays out of the list.
 TOP_RTL := $(filter-out rtl/amo_slice.sv,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || echo rtl/amo_pkg.sv $(filter-out rtl/amo_pkg.sv,$(wildcard rtl/*.sv))))
@@ -34,20 +43,43 @@ TOP_RTL := $(filter-out rtl/amo_slice.sv,$(shell python3 -c 'import json; print(
 SLICE_VIEWS ?= build/amo_slice/views
 SLICE_LEF = $(SLICE_VIEWS)/amo_slice.lef
 SLICE_LIB_SLOW = $(SLICE_VIEWS)/amo_slice_slow.lib
+SLICE_LIB_FAST = $(SLICE_VIEWS)/amo_slice_fast.lib
+SLICE_GDS ?= build/amo_slice/final.gds
 SRAM_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
 
 TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/$(TOP_FLOW)/config.mk WORK_HOME=$(CURDIR)/$(TOP_BUILD)/orfs \
-  NUM_CORES=$(TOP_THREADS) SLICE_VIEWS=$(abspath $(SLICE_VIEWS))
+  NUM_CORES=$(TOP_THREADS) SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) SLICE_GDS=$(abspath $(SLICE_GDS))
 TOP_RESULTS = $(TOP_BUILD)/orfs/results/asap7/$(TOP)/base
 TOP_REPORTS = $(TOP_BUILD)/orfs/reports/asap7/$(TOP)/base
 
-.PHONY: synth-top floorplan-top place-top groute-top early-top picture-top
+# Each stage saves its database beside the build and the next one starts from
+# that copy, because a floorplan that is run again empties the stock flow's
+# folder.
+# $(call save_top_stage,STOCK NAME,SAVED NAME)
+define save_top_stage
+cp $(TOP_RESULTS)/$(1).odb $(TOP_BUILD)/$(2).odb
+cp $(TOP_RESULTS)/$(1).sdc $(TOP_BUILD)/$(2).sdc
+endef
+
+# $(call restore_top_stage,SAVED NAME,STOCK NAME)
+define restore_top_stage
+mkdir -p $(TOP_RESULTS)
+cp $(TOP_BUILD)/$(1).odb $(TOP_RESULTS)/$(2).odb
+cp $(TOP_BUILD)/$(1).sdc $(TOP_RESULTS)/$(2).sdc
+endef
+
+.PHONY: synth-top floorplan-top place-top groute-top cts-top route-top final-top gds-top
+.PHONY: early-top picture-top signoff-top
 
 synth-top: $(TOP_BUILD)/synth/synth.v
 floorplan-top: $(TOP_BUILD)/floorplan.def
 place-top: $(TOP_BUILD)/placed.def
 groute-top: $(TOP_BUILD)/groute_summary.txt
-picture-top: runs/pincoya_amo_placed.png
+cts-top: $(TOP_BUILD)/cts.odb
+route-top: $(TOP_BUILD)/routed.odb
+final-top: $(TOP_BUILD)/final.def
+gds-top: $(TOP_BUILD)/final.gds
+picture-top: runs/pincoya_amo_placed.png runs/pincoya_amo_final.png runs/pincoya_amo_spine_congestion.png
 
 # synthesis
 # The top's reset synchronizers need the flip-flop with clear that the slice
@@ -63,25 +95,30 @@ $(TOP_BUILD)/synth/synth.v: $(TOP_BUILD)/synth.inputs
 
 # floorplan: outline, pins, macros, taps and grid
 $(TOP_BUILD)/floorplan.inputs: $(TOP_BUILD)/synth/synth.v FORCE
-	$(call stamp,$@,$< $(TOP_FLOORPLAN_HOOKS) $(TOP_FLOW_SDC) $(SLICE_LEF) $(SLICE_LIB_SLOW) tools/tools.mk,$(SLICE_VIEWS))
+	$(call stamp,$@,$< $(TOP_FLOORPLAN_HOOKS) $(TOP_FLOW_SDC) $(TOP_LAYOUT_SDC) $(SLICE_LEF) $(SLICE_LIB_SLOW) tools/tools.mk,$(SLICE_VIEWS))
 
 # Later results stay, since their own stamps rerun them when this output changes.
 $(TOP_BUILD)/floorplan.def: $(TOP_BUILD)/floorplan.inputs
 	mkdir -p $(TOP_RESULTS)
 	cp $(TOP_BUILD)/synth/synth.v $(TOP_RESULTS)/1_2_yosys.v
-	cp $(TOP_FUNC_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
-	$(TOP_ORFS) do-1_synth
-	$(TOP_ORFS) do-floorplan
+	cp $(TOP_LAYOUT_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	$(TOP_ORFS) do-1_synth > $(TOP_BUILD)/floorplan.log 2>&1 || { tail -40 $(TOP_BUILD)/floorplan.log; exit 1; }
+	$(TOP_ORFS) do-floorplan >> $(TOP_BUILD)/floorplan.log 2>&1 || { tail -40 $(TOP_BUILD)/floorplan.log; exit 1; }
+	grep -E '^outline|FLW-09' $(TOP_BUILD)/floorplan.log
+	$(call save_top_stage,2_floorplan,floorplan)
 	cp $(TOP_RESULTS)/2_floorplan.def $@
 
 # timing-driven global placement, repair and legal placement
 $(TOP_BUILD)/place.inputs: $(TOP_BUILD)/floorplan.def FORCE
-	$(call stamp,$@,$< $(TOP_PLACE_HOOKS),)
+	$(call stamp,$@,$< $(TOP_PLACE_HOOKS) $(TOP_FLOW_SDC) $(TOP_LAYOUT_SDC),)
 
 $(TOP_BUILD)/placed.def: $(TOP_BUILD)/place.inputs
-	$(TOP_ORFS) do-place
+	$(call restore_top_stage,floorplan,2_floorplan)
+	$(TOP_ORFS) do-place > $(TOP_BUILD)/place.log 2>&1 || { tail -40 $(TOP_BUILD)/place.log; exit 1; }
+	grep -E 'FLW-09' $(TOP_BUILD)/place.log
 	cp $(TOP_RESULTS)/3_place.v $(TOP_BUILD)/placed.v
 	cp $(TOP_REPORTS)/place_*.txt $(TOP_BUILD)/
+	$(call save_top_stage,3_place,placed)
 	cp $(TOP_RESULTS)/3_place.def $@
 	cat $(TOP_BUILD)/place_summary.txt
 
@@ -90,11 +127,64 @@ $(TOP_BUILD)/groute.inputs: $(TOP_BUILD)/placed.def FORCE
 	$(call stamp,$@,$< $(TOP_FLOW)/global_route.tcl,)
 
 $(TOP_BUILD)/groute_summary.txt: $(TOP_BUILD)/groute.inputs
-	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/$(TOP_FLOW)/global_route.tcl RUN_LOG_NAME_STEM=5_1_groute
-	cp $(TOP_REPORTS)/groute_congestion.rpt $(TOP_REPORTS)/groute_spine.txt $(TOP_BUILD)/
-	grep -A14 'Final congestion report' $(TOP_BUILD)/orfs/logs/asap7/$(TOP)/base/5_1_groute.log
+	$(call restore_top_stage,placed,3_place)
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/$(TOP_FLOW)/global_route.tcl RUN_LOG_NAME_STEM=5_1_groute \
+	  > $(TOP_BUILD)/groute.log 2>&1 || { tail -40 $(TOP_BUILD)/groute.log; exit 1; }
+	cp $(TOP_REPORTS)/groute_congestion.rpt $(TOP_REPORTS)/groute_spine.txt $(TOP_REPORTS)/groute_spine.ppm $(TOP_BUILD)/
+	grep -A14 'Final congestion report' $(TOP_BUILD)/groute.log
 	cat $(TOP_BUILD)/groute_spine.txt $(TOP_REPORTS)/groute_summary.txt
 	cp $(TOP_REPORTS)/groute_summary.txt $@
+
+# clock tree, then repair against the tree's own arrivals
+$(TOP_BUILD)/cts.inputs: $(TOP_BUILD)/placed.def FORCE
+	$(call stamp,$@,$< $(TOP_CTS_HOOKS) $(TOP_FLOW_SDC) $(TOP_LAYOUT_SDC) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) tools/tools.mk tools/top_flow.mk,)
+
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.inputs
+	$(call restore_top_stage,placed,3_place)
+	$(TOP_ORFS) CTS_ARGS='$(TOP_CTS_ARGS)' do-cts > $(TOP_BUILD)/cts.log 2>&1 || { tail -40 $(TOP_BUILD)/cts.log; exit 1; }
+	grep -E 'FLW-09' $(TOP_BUILD)/cts.log
+	cp $(TOP_REPORTS)/cts_summary.txt $(TOP_REPORTS)/cts_clock.txt $(TOP_BUILD)/
+	$(call save_top_stage,4_cts,cts)
+	cat $(TOP_BUILD)/cts_summary.txt $(TOP_BUILD)/cts_clock.txt
+
+# global and detailed routing, fill
+$(TOP_BUILD)/route.inputs: $(TOP_BUILD)/cts.odb FORCE
+	$(call stamp,$@,$< $(TOP_ROUTE_HOOKS) tools/tools.mk tools/top_flow.mk,)
+
+$(TOP_BUILD)/routed.odb: $(TOP_BUILD)/route.inputs
+	$(call restore_top_stage,cts,4_cts)
+	$(TOP_ORFS) do-route > $(TOP_BUILD)/route.log 2>&1 || { tail -40 $(TOP_BUILD)/route.log; exit 1; }
+	cp $(TOP_REPORTS)/grt_summary.txt $(TOP_REPORTS)/grt_clock.txt $(TOP_REPORTS)/5_route_drc.rpt $(TOP_BUILD)/
+	$(call save_top_stage,5_route,routed)
+	cat $(TOP_BUILD)/grt_summary.txt
+	grep -E 'GRT-0096|GRT-0101|Total Overflow|DRT-0199|Number of violations' $(TOP_BUILD)/route.log | tail -6
+
+# final database, extraction and reports
+$(TOP_BUILD)/final.inputs: $(TOP_BUILD)/routed.odb FORCE
+	$(call stamp,$@,$< $(TOP_FINAL_HOOKS) tools/tools.mk tools/top_flow.mk,)
+
+$(TOP_BUILD)/final.def: $(TOP_BUILD)/final.inputs
+	$(call restore_top_stage,routed,5_route)
+	$(TOP_ORFS) do-finish > $(TOP_BUILD)/final.log 2>&1 || { tail -40 $(TOP_BUILD)/final.log; exit 1; }
+	cp $(TOP_REPORTS)/final_*.txt $(TOP_BUILD)/
+	$(call save_top_stage,6_final,final)
+	cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/final.v
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_BUILD)/final.spef
+	cp $(TOP_RESULTS)/6_final.def $@
+	cat $(TOP_BUILD)/final_summary.txt $(TOP_BUILD)/final_clock.txt
+
+# GDS, merged with the kit's cells and the slice's own GDS
+$(TOP_BUILD)/gds.inputs: $(TOP_BUILD)/final.def FORCE
+	$(call stamp,$@,$< $(SLICE_GDS) tools/tools.mk,)
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.inputs
+	cp $(TOP_BUILD)/final.def $(TOP_RESULTS)/6_final.def
+	$(TOP_ORFS) do-gds > $(TOP_BUILD)/gds.log 2>&1 || { tail -40 $(TOP_BUILD)/gds.log; exit 1; }
+	cp $(TOP_RESULTS)/6_final.gds $@
+
+# the whole sign-off of the routed top; the slice's own run must have passed
+signoff-top: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds
+	signoff run -j 4 signoff/$(TOP).toml --out build/signoff/$(TOP)
 
 # picture of the placed top
 # It is drawn at 0.25 um a pixel, the coarsest at which standard cells still
@@ -110,6 +200,17 @@ runs/pincoya_amo_placed.png: $(TOP_BUILD)/placed.def $(TOP_FLOW)/picture.tcl
 	  || { tail -20 $(TOP_BUILD)/picture.log; exit 1; }
 	convert $(TOP_BUILD)/placed.png -resize 900x -colors 64 $@
 
+runs/pincoya_amo_final.png: $(TOP_BUILD)/final.def $(TOP_FLOW)/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(PICTURE_LEFS)' PICTURE_DEF=$(abspath $<) \
+	  PICTURE_OUT=$(abspath $(TOP_BUILD)/final.png) \
+	  openroad -no_splash -threads $(TOP_THREADS) -exit $(TOP_FLOW)/picture.tcl > $(TOP_BUILD)/picture_final.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/picture_final.log; exit 1; }
+	convert $(TOP_BUILD)/final.png -resize 900x -colors 64 $@
+
+# congestion map of the spine, one pixel a bin, scaled up
+runs/pincoya_amo_spine_congestion.png: $(TOP_BUILD)/groute_summary.txt
+	convert $(TOP_BUILD)/groute_spine.ppm -filter point -resize 2000% $@
+
 # sign-off's early checks on the placed top
 early-top: $(TOP_BUILD)/placed.def
-	signoff run signoff/$(TOP).toml --early $(TOP_BUILD)/placed.def --out $(TOP_BUILD)/early -j $(TOP_THREADS)
+	signoff run signoff/$(TOP).toml --early $(TOP_BUILD)/placed.def --out $(TOP_BUILD)/early -j 4

@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/top/synth/synth.v"
-def = "build/top/placed.def"
+def = "build/top/final.def"
+gds = "build/top/final.gds"
 
 [[mode]]
 name = "func"
@@ -43,41 +44,146 @@ lef = "build/amo_slice/views/amo_slice.lef"
 gds = "build/amo_slice/final.gds"
 lib = { slow = "build/amo_slice/views/amo_slice_slow.lib", typical = "build/amo_slice/views/amo_slice_typical.lib", fast = "build/amo_slice/views/amo_slice_fast.lib" }
 
-# Feed points on the M9 straps under the bumps of the bump map, as the
-# floorplan step checks and writes them.
+# Feed points on the M9 straps under the bumps of the bump map, five along
+# each strap under a pad, as the floorplan step checks and writes them.
 [power]
 sources.VDD = [
-  ["M9", 20.9, 90.450], ["M9", 100.9, 90.450], ["M9", 180.9, 90.450], ["M9", 260.9, 90.450],
-  ["M9", 340.9, 90.450],
+  ["M9", 20.9, 84.450], ["M9", 20.9, 87.450], ["M9", 20.9, 90.450], ["M9", 20.9, 93.450],
+  ["M9", 20.9, 96.450], ["M9", 100.9, 84.450], ["M9", 100.9, 87.450], ["M9", 100.9, 90.450],
+  ["M9", 100.9, 93.450], ["M9", 100.9, 96.450], ["M9", 180.9, 84.450], ["M9", 180.9, 87.450],
+  ["M9", 180.9, 90.450], ["M9", 180.9, 93.450], ["M9", 180.9, 96.450], ["M9", 260.9, 84.450],
+  ["M9", 260.9, 87.450], ["M9", 260.9, 90.450], ["M9", 260.9, 93.450], ["M9", 260.9, 96.450],
+  ["M9", 340.9, 84.450], ["M9", 340.9, 87.450], ["M9", 340.9, 90.450], ["M9", 340.9, 93.450],
+  ["M9", 340.9, 96.450]
 ]
 sources.VDD_SW = [
-  ["M9", 16.9, 10.450], ["M9", 24.9, 10.450], ["M9", 96.9, 10.450], ["M9", 104.9, 10.450],
-  ["M9", 176.9, 10.450], ["M9", 184.9, 10.450], ["M9", 256.9, 10.450], ["M9", 264.9, 10.450],
-  ["M9", 336.9, 10.450], ["M9", 344.9, 10.450], ["M9", 16.9, 50.450], ["M9", 24.9, 50.450],
-  ["M9", 96.9, 50.450], ["M9", 104.9, 50.450], ["M9", 176.9, 50.450], ["M9", 184.9, 50.450],
-  ["M9", 256.9, 50.450], ["M9", 264.9, 50.450], ["M9", 336.9, 50.450], ["M9", 344.9, 50.450],
-  ["M9", 16.9, 130.450], ["M9", 24.9, 130.450], ["M9", 96.9, 130.450], ["M9", 104.9, 130.450],
-  ["M9", 176.9, 130.450], ["M9", 184.9, 130.450], ["M9", 256.9, 130.450], ["M9", 264.9, 130.450],
-  ["M9", 336.9, 130.450], ["M9", 344.9, 130.450], ["M9", 16.9, 170.450], ["M9", 24.9, 170.450],
-  ["M9", 96.9, 170.450], ["M9", 104.9, 170.450], ["M9", 176.9, 170.450], ["M9", 184.9, 170.450],
-  ["M9", 256.9, 170.450], ["M9", 264.9, 170.450], ["M9", 336.9, 170.450], ["M9", 344.9, 170.450],
+  ["M9", 16.9, 6.900], ["M9", 16.9, 7.450], ["M9", 16.9, 10.450], ["M9", 16.9, 13.450],
+  ["M9", 16.9, 16.450], ["M9", 24.9, 6.900], ["M9", 24.9, 7.450], ["M9", 24.9, 10.450],
+  ["M9", 24.9, 13.450], ["M9", 24.9, 16.450], ["M9", 96.9, 6.900], ["M9", 96.9, 7.450],
+  ["M9", 96.9, 10.450], ["M9", 96.9, 13.450], ["M9", 96.9, 16.450], ["M9", 104.9, 6.900],
+  ["M9", 104.9, 7.450], ["M9", 104.9, 10.450], ["M9", 104.9, 13.450], ["M9", 104.9, 16.450],
+  ["M9", 176.9, 6.900], ["M9", 176.9, 7.450], ["M9", 176.9, 10.450], ["M9", 176.9, 13.450],
+  ["M9", 176.9, 16.450], ["M9", 184.9, 6.900], ["M9", 184.9, 7.450], ["M9", 184.9, 10.450],
+  ["M9", 184.9, 13.450], ["M9", 184.9, 16.450], ["M9", 256.9, 6.900], ["M9", 256.9, 7.450],
+  ["M9", 256.9, 10.450], ["M9", 256.9, 13.450], ["M9", 256.9, 16.450], ["M9", 264.9, 6.900],
+  ["M9", 264.9, 7.450], ["M9", 264.9, 10.450], ["M9", 264.9, 13.450], ["M9", 264.9, 16.450],
+  ["M9", 336.9, 6.900], ["M9", 336.9, 7.450], ["M9", 336.9, 10.450], ["M9", 336.9, 13.450],
+  ["M9", 336.9, 16.450], ["M9", 344.9, 6.900], ["M9", 344.9, 7.450], ["M9", 344.9, 10.450],
+  ["M9", 344.9, 13.450], ["M9", 344.9, 16.450], ["M9", 16.9, 44.450], ["M9", 16.9, 47.450],
+  ["M9", 16.9, 50.450], ["M9", 16.9, 53.450], ["M9", 16.9, 56.450], ["M9", 24.9, 44.450],
+  ["M9", 24.9, 47.450], ["M9", 24.9, 50.450], ["M9", 24.9, 53.450], ["M9", 24.9, 56.450],
+  ["M9", 96.9, 44.450], ["M9", 96.9, 47.450], ["M9", 96.9, 50.450], ["M9", 96.9, 53.450],
+  ["M9", 96.9, 56.450], ["M9", 104.9, 44.450], ["M9", 104.9, 47.450], ["M9", 104.9, 50.450],
+  ["M9", 104.9, 53.450], ["M9", 104.9, 56.450], ["M9", 176.9, 44.450], ["M9", 176.9, 47.450],
+  ["M9", 176.9, 50.450], ["M9", 176.9, 53.450], ["M9", 176.9, 56.450], ["M9", 184.9, 44.450],
+  ["M9", 184.9, 47.450], ["M9", 184.9, 50.450], ["M9", 184.9, 53.450], ["M9", 184.9, 56.450],
+  ["M9", 256.9, 44.450], ["M9", 256.9, 47.450], ["M9", 256.9, 50.450], ["M9", 256.9, 53.450],
+  ["M9", 256.9, 56.450], ["M9", 264.9, 44.450], ["M9", 264.9, 47.450], ["M9", 264.9, 50.450],
+  ["M9", 264.9, 53.450], ["M9", 264.9, 56.450], ["M9", 336.9, 44.450], ["M9", 336.9, 47.450],
+  ["M9", 336.9, 50.450], ["M9", 336.9, 53.450], ["M9", 336.9, 56.450], ["M9", 344.9, 44.450],
+  ["M9", 344.9, 47.450], ["M9", 344.9, 50.450], ["M9", 344.9, 53.450], ["M9", 344.9, 56.450],
+  ["M9", 16.9, 124.450], ["M9", 16.9, 127.450], ["M9", 16.9, 130.450], ["M9", 16.9, 133.450],
+  ["M9", 16.9, 136.450], ["M9", 24.9, 124.450], ["M9", 24.9, 127.450], ["M9", 24.9, 130.450],
+  ["M9", 24.9, 133.450], ["M9", 24.9, 136.450], ["M9", 96.9, 124.450], ["M9", 96.9, 127.450],
+  ["M9", 96.9, 130.450], ["M9", 96.9, 133.450], ["M9", 96.9, 136.450], ["M9", 104.9, 124.450],
+  ["M9", 104.9, 127.450], ["M9", 104.9, 130.450], ["M9", 104.9, 133.450], ["M9", 104.9, 136.450],
+  ["M9", 176.9, 124.450], ["M9", 176.9, 127.450], ["M9", 176.9, 130.450], ["M9", 176.9, 133.450],
+  ["M9", 176.9, 136.450], ["M9", 184.9, 124.450], ["M9", 184.9, 127.450], ["M9", 184.9, 130.450],
+  ["M9", 184.9, 133.450], ["M9", 184.9, 136.450], ["M9", 256.9, 124.450], ["M9", 256.9, 127.450],
+  ["M9", 256.9, 130.450], ["M9", 256.9, 133.450], ["M9", 256.9, 136.450], ["M9", 264.9, 124.450],
+  ["M9", 264.9, 127.450], ["M9", 264.9, 130.450], ["M9", 264.9, 133.450], ["M9", 264.9, 136.450],
+  ["M9", 336.9, 124.450], ["M9", 336.9, 127.450], ["M9", 336.9, 130.450], ["M9", 336.9, 133.450],
+  ["M9", 336.9, 136.450], ["M9", 344.9, 124.450], ["M9", 344.9, 127.450], ["M9", 344.9, 130.450],
+  ["M9", 344.9, 133.450], ["M9", 344.9, 136.450], ["M9", 16.9, 164.450], ["M9", 16.9, 167.450],
+  ["M9", 16.9, 170.450], ["M9", 16.9, 173.450], ["M9", 16.9, 174.000], ["M9", 24.9, 164.450],
+  ["M9", 24.9, 167.450], ["M9", 24.9, 170.450], ["M9", 24.9, 173.450], ["M9", 24.9, 174.000],
+  ["M9", 96.9, 164.450], ["M9", 96.9, 167.450], ["M9", 96.9, 170.450], ["M9", 96.9, 173.450],
+  ["M9", 96.9, 174.000], ["M9", 104.9, 164.450], ["M9", 104.9, 167.450], ["M9", 104.9, 170.450],
+  ["M9", 104.9, 173.450], ["M9", 104.9, 174.000], ["M9", 176.9, 164.450], ["M9", 176.9, 167.450],
+  ["M9", 176.9, 170.450], ["M9", 176.9, 173.450], ["M9", 176.9, 174.000], ["M9", 184.9, 164.450],
+  ["M9", 184.9, 167.450], ["M9", 184.9, 170.450], ["M9", 184.9, 173.450], ["M9", 184.9, 174.000],
+  ["M9", 256.9, 164.450], ["M9", 256.9, 167.450], ["M9", 256.9, 170.450], ["M9", 256.9, 173.450],
+  ["M9", 256.9, 174.000], ["M9", 264.9, 164.450], ["M9", 264.9, 167.450], ["M9", 264.9, 170.450],
+  ["M9", 264.9, 173.450], ["M9", 264.9, 174.000], ["M9", 336.9, 164.450], ["M9", 336.9, 167.450],
+  ["M9", 336.9, 170.450], ["M9", 336.9, 173.450], ["M9", 336.9, 174.000], ["M9", 344.9, 164.450],
+  ["M9", 344.9, 167.450], ["M9", 344.9, 170.450], ["M9", 344.9, 173.450], ["M9", 344.9, 174.000]
 ]
 sources.VSS = [
-  ["M9", 56.9, 10.450], ["M9", 60.9, 10.450], ["M9", 64.9, 10.450], ["M9", 136.9, 10.450],
-  ["M9", 140.9, 10.450], ["M9", 144.9, 10.450], ["M9", 216.9, 10.450], ["M9", 220.9, 10.450],
-  ["M9", 224.9, 10.450], ["M9", 296.9, 10.450], ["M9", 300.9, 10.450], ["M9", 304.9, 10.450],
-  ["M9", 56.9, 50.450], ["M9", 60.9, 50.450], ["M9", 64.9, 50.450], ["M9", 136.9, 50.450],
-  ["M9", 140.9, 50.450], ["M9", 144.9, 50.450], ["M9", 216.9, 50.450], ["M9", 220.9, 50.450],
-  ["M9", 224.9, 50.450], ["M9", 296.9, 50.450], ["M9", 300.9, 50.450], ["M9", 304.9, 50.450],
-  ["M9", 56.9, 90.450], ["M9", 60.9, 90.450], ["M9", 64.9, 90.450], ["M9", 136.9, 90.450],
-  ["M9", 140.9, 90.450], ["M9", 144.9, 90.450], ["M9", 216.9, 90.450], ["M9", 220.9, 90.450],
-  ["M9", 224.9, 90.450], ["M9", 296.9, 90.450], ["M9", 300.9, 90.450], ["M9", 304.9, 90.450],
-  ["M9", 56.9, 130.450], ["M9", 60.9, 130.450], ["M9", 64.9, 130.450], ["M9", 136.9, 130.450],
-  ["M9", 140.9, 130.450], ["M9", 144.9, 130.450], ["M9", 216.9, 130.450], ["M9", 220.9, 130.450],
-  ["M9", 224.9, 130.450], ["M9", 296.9, 130.450], ["M9", 300.9, 130.450], ["M9", 304.9, 130.450],
-  ["M9", 56.9, 170.450], ["M9", 60.9, 170.450], ["M9", 64.9, 170.450], ["M9", 136.9, 170.450],
-  ["M9", 140.9, 170.450], ["M9", 144.9, 170.450], ["M9", 216.9, 170.450], ["M9", 220.9, 170.450],
-  ["M9", 224.9, 170.450], ["M9", 296.9, 170.450], ["M9", 300.9, 170.450], ["M9", 304.9, 170.450],
+  ["M9", 56.9, 4.450], ["M9", 56.9, 7.450], ["M9", 56.9, 10.450], ["M9", 56.9, 13.450],
+  ["M9", 56.9, 16.450], ["M9", 60.9, 4.450], ["M9", 60.9, 7.450], ["M9", 60.9, 10.450],
+  ["M9", 60.9, 13.450], ["M9", 60.9, 16.450], ["M9", 64.9, 4.450], ["M9", 64.9, 7.450],
+  ["M9", 64.9, 10.450], ["M9", 64.9, 13.450], ["M9", 64.9, 16.450], ["M9", 136.9, 4.450],
+  ["M9", 136.9, 7.450], ["M9", 136.9, 10.450], ["M9", 136.9, 13.450], ["M9", 136.9, 16.450],
+  ["M9", 140.9, 4.450], ["M9", 140.9, 7.450], ["M9", 140.9, 10.450], ["M9", 140.9, 13.450],
+  ["M9", 140.9, 16.450], ["M9", 144.9, 4.450], ["M9", 144.9, 7.450], ["M9", 144.9, 10.450],
+  ["M9", 144.9, 13.450], ["M9", 144.9, 16.450], ["M9", 216.9, 4.450], ["M9", 216.9, 7.450],
+  ["M9", 216.9, 10.450], ["M9", 216.9, 13.450], ["M9", 216.9, 16.450], ["M9", 220.9, 4.450],
+  ["M9", 220.9, 7.450], ["M9", 220.9, 10.450], ["M9", 220.9, 13.450], ["M9", 220.9, 16.450],
+  ["M9", 224.9, 4.450], ["M9", 224.9, 7.450], ["M9", 224.9, 10.450], ["M9", 224.9, 13.450],
+  ["M9", 224.9, 16.450], ["M9", 296.9, 4.450], ["M9", 296.9, 7.450], ["M9", 296.9, 10.450],
+  ["M9", 296.9, 13.450], ["M9", 296.9, 16.450], ["M9", 300.9, 4.450], ["M9", 300.9, 7.450],
+  ["M9", 300.9, 10.450], ["M9", 300.9, 13.450], ["M9", 300.9, 16.450], ["M9", 304.9, 4.450],
+  ["M9", 304.9, 7.450], ["M9", 304.9, 10.450], ["M9", 304.9, 13.450], ["M9", 304.9, 16.450],
+  ["M9", 56.9, 44.450], ["M9", 56.9, 47.450], ["M9", 56.9, 50.450], ["M9", 56.9, 53.450],
+  ["M9", 56.9, 56.450], ["M9", 60.9, 44.450], ["M9", 60.9, 47.450], ["M9", 60.9, 50.450],
+  ["M9", 60.9, 53.450], ["M9", 60.9, 56.450], ["M9", 64.9, 44.450], ["M9", 64.9, 47.450],
+  ["M9", 64.9, 50.450], ["M9", 64.9, 53.450], ["M9", 64.9, 56.450], ["M9", 136.9, 44.450],
+  ["M9", 136.9, 47.450], ["M9", 136.9, 50.450], ["M9", 136.9, 53.450], ["M9", 136.9, 56.450],
+  ["M9", 140.9, 44.450], ["M9", 140.9, 47.450], ["M9", 140.9, 50.450], ["M9", 140.9, 53.450],
+  ["M9", 140.9, 56.450], ["M9", 144.9, 44.450], ["M9", 144.9, 47.450], ["M9", 144.9, 50.450],
+  ["M9", 144.9, 53.450], ["M9", 144.9, 56.450], ["M9", 216.9, 44.450], ["M9", 216.9, 47.450],
+  ["M9", 216.9, 50.450], ["M9", 216.9, 53.450], ["M9", 216.9, 56.450], ["M9", 220.9, 44.450],
+  ["M9", 220.9, 47.450], ["M9", 220.9, 50.450], ["M9", 220.9, 53.450], ["M9", 220.9, 56.450],
+  ["M9", 224.9, 44.450], ["M9", 224.9, 47.450], ["M9", 224.9, 50.450], ["M9", 224.9, 53.450],
+  ["M9", 224.9, 56.450], ["M9", 296.9, 44.450], ["M9", 296.9, 47.450], ["M9", 296.9, 50.450],
+  ["M9", 296.9, 53.450], ["M9", 296.9, 56.450], ["M9", 300.9, 44.450], ["M9", 300.9, 47.450],
+  ["M9", 300.9, 50.450], ["M9", 300.9, 53.450], ["M9", 300.9, 56.450], ["M9", 304.9, 44.450],
+  ["M9", 304.9, 47.450], ["M9", 304.9, 50.450], ["M9", 304.9, 53.450], ["M9", 304.9, 56.450],
+  ["M9", 56.9, 84.450], ["M9", 56.9, 87.450], ["M9", 56.9, 90.450], ["M9", 56.9, 93.450],
+  ["M9", 56.9, 96.450], ["M9", 60.9, 84.450], ["M9", 60.9, 87.450], ["M9", 60.9, 90.450],
+  ["M9", 60.9, 93.450], ["M9", 60.9, 96.450], ["M9", 64.9, 84.450], ["M9", 64.9, 87.450],
+  ["M9", 64.9, 90.450], ["M9", 64.9, 93.450], ["M9", 64.9, 96.450], ["M9", 136.9, 84.450],
+  ["M9", 136.9, 87.450], ["M9", 136.9, 90.450], ["M9", 136.9, 93.450], ["M9", 136.9, 96.450],
+  ["M9", 140.9, 84.450], ["M9", 140.9, 87.450], ["M9", 140.9, 90.450], ["M9", 140.9, 93.450],
+  ["M9", 140.9, 96.450], ["M9", 144.9, 84.450], ["M9", 144.9, 87.450], ["M9", 144.9, 90.450],
+  ["M9", 144.9, 93.450], ["M9", 144.9, 96.450], ["M9", 216.9, 84.450], ["M9", 216.9, 87.450],
+  ["M9", 216.9, 90.450], ["M9", 216.9, 93.450], ["M9", 216.9, 96.450], ["M9", 220.9, 84.450],
+  ["M9", 220.9, 87.450], ["M9", 220.9, 90.450], ["M9", 220.9, 93.450], ["M9", 220.9, 96.450],
+  ["M9", 224.9, 84.450], ["M9", 224.9, 87.450], ["M9", 224.9, 90.450], ["M9", 224.9, 93.450],
+  ["M9", 224.9, 96.450], ["M9", 296.9, 84.450], ["M9", 296.9, 87.450], ["M9", 296.9, 90.450],
+  ["M9", 296.9, 93.450], ["M9", 296.9, 96.450], ["M9", 300.9, 84.450], ["M9", 300.9, 87.450],
+  ["M9", 300.9, 90.450], ["M9", 300.9, 93.450], ["M9", 300.9, 96.450], ["M9", 304.9, 84.450],
+  ["M9", 304.9, 87.450], ["M9", 304.9, 90.450], ["M9", 304.9, 93.450], ["M9", 304.9, 96.450],
+  ["M9", 56.9, 124.450], ["M9", 56.9, 127.450], ["M9", 56.9, 130.450], ["M9", 56.9, 133.450],
+  ["M9", 56.9, 136.450], ["M9", 60.9, 124.450], ["M9", 60.9, 127.450], ["M9", 60.9, 130.450],
+  ["M9", 60.9, 133.450], ["M9", 60.9, 136.450], ["M9", 64.9, 124.450], ["M9", 64.9, 127.450],
+  ["M9", 64.9, 130.450], ["M9", 64.9, 133.450], ["M9", 64.9, 136.450], ["M9", 136.9, 124.450],
+  ["M9", 136.9, 127.450], ["M9", 136.9, 130.450], ["M9", 136.9, 133.450], ["M9", 136.9, 136.450],
+  ["M9", 140.9, 124.450], ["M9", 140.9, 127.450], ["M9", 140.9, 130.450], ["M9", 140.9, 133.450],
+  ["M9", 140.9, 136.450], ["M9", 144.9, 124.450], ["M9", 144.9, 127.450], ["M9", 144.9, 130.450],
+  ["M9", 144.9, 133.450], ["M9", 144.9, 136.450], ["M9", 216.9, 124.450], ["M9", 216.9, 127.450],
+  ["M9", 216.9, 130.450], ["M9", 216.9, 133.450], ["M9", 216.9, 136.450], ["M9", 220.9, 124.450],
+  ["M9", 220.9, 127.450], ["M9", 220.9, 130.450], ["M9", 220.9, 133.450], ["M9", 220.9, 136.450],
+  ["M9", 224.9, 124.450], ["M9", 224.9, 127.450], ["M9", 224.9, 130.450], ["M9", 224.9, 133.450],
+  ["M9", 224.9, 136.450], ["M9", 296.9, 124.450], ["M9", 296.9, 127.450], ["M9", 296.9, 130.450],
+  ["M9", 296.9, 133.450], ["M9", 296.9, 136.450], ["M9", 300.9, 124.450], ["M9", 300.9, 127.450],
+  ["M9", 300.9, 130.450], ["M9", 300.9, 133.450], ["M9", 300.9, 136.450], ["M9", 304.9, 124.450],
+  ["M9", 304.9, 127.450], ["M9", 304.9, 130.450], ["M9", 304.9, 133.450], ["M9", 304.9, 136.450],
+  ["M9", 56.9, 164.450], ["M9", 56.9, 167.450], ["M9", 56.9, 170.450], ["M9", 56.9, 173.450],
+  ["M9", 56.9, 176.450], ["M9", 60.9, 164.450], ["M9", 60.9, 167.450], ["M9", 60.9, 170.450],
+  ["M9", 60.9, 173.450], ["M9", 60.9, 176.450], ["M9", 64.9, 164.450], ["M9", 64.9, 167.450],
+  ["M9", 64.9, 170.450], ["M9", 64.9, 173.450], ["M9", 64.9, 176.450], ["M9", 136.9, 164.450],
+  ["M9", 136.9, 167.450], ["M9", 136.9, 170.450], ["M9", 136.9, 173.450], ["M9", 136.9, 176.450],
+  ["M9", 140.9, 164.450], ["M9", 140.9, 167.450], ["M9", 140.9, 170.450], ["M9", 140.9, 173.450],
+  ["M9", 140.9, 176.450], ["M9", 144.9, 164.450], ["M9", 144.9, 167.450], ["M9", 144.9, 170.450],
+  ["M9", 144.9, 173.450], ["M9", 144.9, 176.450], ["M9", 216.9, 164.450], ["M9", 216.9, 167.450],
+  ["M9", 216.9, 170.450], ["M9", 216.9, 173.450], ["M9", 216.9, 176.450], ["M9", 220.9, 164.450],
+  ["M9", 220.9, 167.450], ["M9", 220.9, 170.450], ["M9", 220.9, 173.450], ["M9", 220.9, 176.450],
+  ["M9", 224.9, 164.450], ["M9", 224.9, 167.450], ["M9", 224.9, 170.450], ["M9", 224.9, 173.450],
+  ["M9", 224.9, 176.450], ["M9", 296.9, 164.450], ["M9", 296.9, 167.450], ["M9", 296.9, 170.450],
+  ["M9", 296.9, 173.450], ["M9", 296.9, 176.450], ["M9", 300.9, 164.450], ["M9", 300.9, 167.450],
+  ["M9", 300.9, 170.450], ["M9", 300.9, 173.450], ["M9", 300.9, 176.450], ["M9", 304.9, 164.450],
+  ["M9", 304.9, 167.450], ["M9", 304.9, 170.450], ["M9", 304.9, 173.450], ["M9", 304.9, 176.450]
 ]
 
 [[inserted]]

@@ -53,9 +53,29 @@ while {[gets $stream line] >= 0} {
 }
 close $stream
 
+# Picture colours run from dark blue (empty) through green and yellow to
+# orange at 90%, and red marks a bin over its capacity.
+proc bin_colour {share} {
+  if {$share >= 1.0} {
+    return "255 0 0"
+  }
+  set stops {{0.0 20 20 90} {0.3 30 140 200} {0.5 40 180 60} {0.7 230 220 40} {0.9 250 140 20} {1.0 250 140 20}}
+  for {set index 1} {$index < [llength $stops]} {incr index} {
+    lassign [lindex $stops [expr {$index - 1}]] low red_low green_low blue_low
+    lassign [lindex $stops $index] high red_high green_high blue_high
+    if {$share <= $high} {
+      set part [expr {($share - $low) / ($high - $low)}]
+      return [lmap a [list $red_low $green_low $blue_low] b [list $red_high $green_high $blue_high] {
+        expr {int($a + ($b - $a) * $part)}
+      }]
+    }
+  }
+}
+
 set map [open $reports/groute_spine.txt w]
 puts $map "M4 and M6 use in tenths of capacity, 10 x 5 um bins, north at the top; S marks spine rows"
 set spine_worst 0.0
+set pixels {}
 for {set row [expr {$rows - 1}]} {$row >= 0} {incr row -1} {
   set middle [expr {($row + 0.5) * $bin_height}]
   set in_spine [expr {$middle > $spine_bottom && $middle < $spine_top}]
@@ -64,6 +84,7 @@ for {set row [expr {$rows - 1}]} {$row >= 0} {incr row -1} {
     set share [expr {[dict exists $use "$row $column"] ? [dict get $use "$row $column"] / $capacity : 0.0}]
     if {$in_spine} {
       set spine_worst [expr {max($spine_worst, $share)}]
+      lappend pixels [bin_colour $share]
     }
     append text [expr {$share >= 1.0 ? "X" : int($share * 10)}]
   }
@@ -71,3 +92,9 @@ for {set row [expr {$rows - 1}]} {$row >= 0} {incr row -1} {
 }
 puts $map [format "worst spine bin %.0f%%" [expr {100 * $spine_worst}]]
 close $map
+
+# the spine rows as a plain colour image, one pixel a bin
+set picture [open $reports/groute_spine.ppm w]
+puts $picture "P3\n$columns [expr {[llength $pixels] / $columns}]\n255"
+puts $picture [join $pixels "\n"]
+close $picture

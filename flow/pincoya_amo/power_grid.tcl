@@ -26,10 +26,14 @@ foreach line [split [read $source] "\n"] {
 close $source
 
 # rails on M1 and M2, thin straps on M5 under the top's logic
+# The VDD and VSS straps on M5 stand half a pitch apart, not side by side.
+# Each takes an M4 pad at every rail it meets, and a pair inside one routing
+# cell took up to a third of its M4 tracks, which overflowed the spine there.
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M5 -width 0.12 -pitch 5.4 -offset 0.3 -nets VDD
+add_pdn_stripe -grid top -layer M5 -width 0.12 -pitch 5.4 -offset 3.0 -nets VSS
 
 # M8 bands across the die, offsets to the straps' centre lines
 # Over the slice rows M8 carries VDD_SW and VSS for the slices and VDD, which
@@ -78,9 +82,12 @@ dict for {x kind} $columns {
 
 # The M5 to M8 stack crosses V6, whose default cut arrays break the spacing
 # rule, and M8 to M9 needs a wider cut pitch for the same reason.
+# The stack from M5 to M8 keeps two rows of cuts. Filled to the width of the
+# M8 strap, its M6 and M7 pads took 25 M6 tracks at every M5 strap under every
+# M8 strap, and the spine overflowed on M6 at those crossings.
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.08
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.08 -max_rows 2
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # slices: M7 straps on their M6 supply pins, up to the M8 bands

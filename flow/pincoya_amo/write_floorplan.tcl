@@ -1,7 +1,9 @@
 # Every bump must cover an M9 strap of its net, since sign-off feeds the grid
-# at these points. A bump is taken as a 16 um pad, so the point may move along
-# the strap to the part under the pad, where pdngen has trimmed the strap's end.
-# The points are written out as sign-off's power sources.
+# at these points. A bump is taken as a 16 um pad, which meets each strap under
+# it along the pad's height, so a strap is fed at five points 3 um apart under
+# the pad and not at its centre alone. A point moves along the strap to the
+# part under the pad where pdngen has trimmed the strap's end. The points are
+# written out as sign-off's power sources.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -34,16 +36,20 @@ foreach line [split [read $source] "\n"] {
     foreach box [dict get $straps $point_net] {
       lassign [lmap edge $box {expr {$edge / double($dbu)}}] left bottom right top
       if {$point_x < $left || $point_x > $right} continue
-      set point_y [expr {min(max($y, $bottom), $top)}]
-      if {abs($point_y - $y) <= 8.0} {
-        set found $point_y
-        break
+      foreach offset {-6.0 -3.0 0.0 3.0 6.0} {
+        set point_y [expr {min(max($y + $offset, $bottom), $top)}]
+        if {abs($point_y - $y) <= 8.0 && $point_y ni $found} {
+          lappend found $point_y
+        }
       }
+      if {$found ne {}} break
     }
-    if {$found eq ""} {
+    if {$found eq {}} {
       error "bumps: no M9 strap of $point_net under bump $name at $point_x $y"
     }
-    dict lappend sources $point_net [format {["M9", %.1f, %.3f]} $point_x $found]
+    foreach point_y $found {
+      dict lappend sources $point_net [format {["M9", %.1f, %.3f]} $point_x $point_y]
+    }
   }
 }
 close $source
