@@ -10,8 +10,8 @@ amo_slice_first_route,amo_slice,cts,7.1,0,12.0,,,2179,c5fdd7b,hold margin 12 ps;
 amo_slice_first_route,amo_slice,grt,28.1,0,12.0,0,,2210,c5fdd7b,192 tracks over on the first routes and none after
 amo_slice_first_route,amo_slice,route,32.0,0,10.4,0,0,2210,c5fdd7b,extracted; 68% utilization
 pincoya_amo_first_route_a,pincoya_amo,grt,2.0,0,,16,,5549,baa6cb7,placed floorplan before scan; M6 over at the M5 strap columns under the M8 straps
-pincoya_amo_first_route,pincoya_amo,place,2.4,0,,,,6256,d7a7d83-dirty,ideal clocks; 8852 scan flip-flops in three chains; clamps held at the slice pins
-pincoya_amo_first_route,pincoya_amo,grt,36.3,0,,1,,6256,d7a7d83-dirty,global route of the placed top; one M6 track over; worst spine bin 96%
-pincoya_amo_first_route,pincoya_amo,cts,13.2,0,12.0,,,7178,d7a7d83-dirty,hold margin 12 ps; 800 port buffers added after the repair, mostly bank outputs behind the held clamps
-pincoya_amo_first_route,pincoya_amo,grt,19.7,0,12.0,5,,7550,d7a7d83-dirty,after the tree; 5 edges over the adjusted capacity with free tracks
-pincoya_amo_first_route,pincoya_amo,route,32.2,0,9.8,0,0,7550,d7a7d83-dirty,extracted; insertion 444 ps and spread 94 ps derated at SS; SLVT 5.7%
+pincoya_amo_first_route,pincoya_amo,place,2.4,0,,,,6256,684df65,ideal clocks; 8852 scan flip-flops in three chains; clamps held at the slice pins
+pincoya_amo_first_route,pincoya_amo,grt,36.3,0,,1,,6256,684df65,global route of the placed top; one M6 track over; worst spine bin 96%
+pincoya_amo_first_route,pincoya_amo,cts,13.2,0,12.0,,,7178,684df65,hold margin 12 ps; 800 port buffers added after the repair, mostly bank outputs behind the held clamps
+pincoya_amo_first_route,pincoya_amo,grt,19.7,0,12.0,5,,7550,684df65,after the tree; 5 edges over the adjusted capacity with free tracks
+pincoya_amo_first_route,pincoya_amo,route,32.2,0,9.8,0,0,7550,684df65,extracted; insertion 444 ps and spread 94 ps derated at SS; SLVT 5.7%
