@@ -120,3 +120,20 @@ ci-function-slice:
 
 ci:
 	bash .ci/run
+
+# every level from RTL to GDS with its whole sign-off, then the project's own
+# target scripts and acceptance tests on the final netlists
+FINAL_TESTS_LIST = build/tests/final/netlist.f
+$(FINAL_TESTS_LIST): FORCE
+	@mkdir -p $(dir $@)
+	@printf '%s\n' build/top/final.v build/amo_slice/final.v models/fakeram_256x128.v \
+	  '-v build/tests/cells/asap7_R.v' '-v build/tests/cells/asap7_L.v' '-v build/tests/cells/asap7_SL.v' > $@
+
+.PHONY: signoff
+signoff: signoff-slice
+	$(MAKE) top-signoff
+	$(MAKE) flat-timing check-targets
+	$(MAKE) $(FINAL_TESTS_LIST)
+	$(MAKE) check-isolation ISOLATION_NETLIST=build/top/final.v
+	$(MAKE) scan-shift SCAN_TOP=pincoya_amo SCAN_NETLIST='build/top/final.v build/amo_slice/final.v models/fakeram_256x128.v'
+	$(MAKE) reset-x power-cut TESTS_DESIGNS='build/tests/rtl.f $(FINAL_TESTS_LIST)'
