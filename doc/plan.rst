@@ -636,6 +636,31 @@ the bump positions as the power sources, never whole straps.
      - 36 bumps, 18 VDD_SW and 18 VSS
      - Four rows of 9, alternating
 
+RTL freeze
+----------
+
+The RTL is frozen at commit abff1c1. The floorplan built on it measures as
+follows, and the outline joins the limits from here on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Measured
+   * - Slice cell area
+     - 1,589 um2 synthesized (8,185 cells, ``REPLY_DEPTH`` = 24), 2,194 um2 routed
+   * - Slice outline
+     - 68.148 x 51.300 um, 58.5% utilization at the floorplan
+   * - Channels
+     - 7.98 um between slices, 10.42 um from the east slices to the SRAM
+   * - Spine height
+     - 70.2 um
+   * - Die
+     - 361.8 x 180.9 um
+
+A later change to the RTL needs its reason from a report, a review or a failing
+test, and the same review as the plan.
+
 Budgets
 -------
 
