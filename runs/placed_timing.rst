@@ -6,13 +6,14 @@ specification's uncertainty (28 ps setup) at SS, against the plan's rule that
 placed timing must be within 5% of the period (WNS no worse than -47 ps) before
 the layout goes on.
 
-==============  ==================================  ========  ========
-Level           Stage                               WNS (ps)  TNS (ps)
-==============  ==================================  ========  ========
-``amo_slice``   detailed placement, ideal clocks    +62.1     0
-``pincoya_amo`` legal placement, ideal clocks       +6.2      0
-``pincoya_amo`` global route, ideal clocks          +2.0      0
-==============  ==================================  ========  ========
+================  ==================================  ========  ========
+Level             Stage                               WNS (ps)  TNS (ps)
+================  ==================================  ========  ========
+``amo_slice``     detailed placement, ideal clocks    +62.1     0
+``pincoya_amo``   legal placement, ideal clocks       +6.2      0
+``pincoya_amo``   global route, ideal clocks          +2.0      0
+``pincoya_amo``   placement with scan chains          +2.4      0
+================  ==================================  ========  ========
 
 The slice's three worst paths all start at ``captured_old[29]`` (the bank data
 register, which also takes the older results inside the bank's window) and end
