@@ -4,8 +4,6 @@ amo_slice,bench_cycles,3536
 amo_slice,bench_fault_latency_cycles,4
 amo_slice,bench_route_latency_cycles,5
 amo_slice,bench_same_address_per_cycle,1
-amo_slice,bench_sleep_trials_closed,11
-amo_slice,bench_sleep_trials_drained,13
 amo_slice,bench_translations_per_cycle,1
 amo_slice,bench_uncontended_latency_cycles,10
 amo_slice,bench_workload_end_ns,3297.3
