@@ -124,7 +124,11 @@ when no reply slot is free.
 
 The ALU covers the operations of the interface specification (Operations). Signed
 and unsigned minimum and maximum share one 64-bit magnitude comparator, with both
-operands' sign bits inverted for the signed forms.
+operands' sign bits inverted for the signed forms, the scheme of the combined
+two's complement and floating-point comparator of Stine and Schulte (ISCAS 2005)
+that the Wally FPU's comparator uses. Same-word ordering follows the
+forward-or-stall pattern of the Wally FPU's hazard unit, with forwarding alone,
+since the window is covered by results held in the slice.
 
 Reply merge
 ~~~~~~~~~~~
