@@ -231,3 +231,24 @@ Not checked
   it are estimates.
 * IR drop counts each slice at the power of its own run and the SRAM at
   2.5 mW, so it is an estimate.
+
+Second sign-off run
+-------------------
+
+The slice's three internal assertions were removed (their logic was unchanged),
+the slice was rebuilt and gave SIGNOFF PASS again, and the top was signed off a
+second time on the same layout, without the DRC deck, with ``--record``. Gate
+simulation, levels and record then passed, and their failures were only the
+pending rows that no longer had anything under them:
+
+.. code-block:: text
+
+   FAIL  gatesim      24 of 25 items passed, 750 s
+           fail pending/*: nothing fails under the pending row pincoya_amo:gatesim:*: remove the row
+   OPEN  ir           2 of 3 items passed, 1060 s
+           fail drop/VDD: 3.1003 % (at most 2), 21.7 mV at clkbuf_leaf_20_clk (339.93, 132.03)
+   SIGNOFF FAIL pincoya_amo (not signed off): 25 passed; failed: gatesim, levels, record; open: ir; not run: drc
+
+With those rows removed, the IR drop on VDD and the DRC deck are the top's open
+items. The worst point of the drop is a clock buffer at the east column's
+north end.
