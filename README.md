@@ -46,7 +46,7 @@ check-targets`) on the routed top with the routed slices. The run records in
 | Isolation and scan domains | every VDD_SW net clamped, no chain across domains | 37 of 37 on the routed top | `make check-isolation` |
 | Scan | full scan, every chain flushed | 19 chains (16 in the slices, 3 in the top) shift on the routed netlists | `make scan-shift` |
 | Control outputs after reset | none unknown | 12 of 12 on the RTL and the routed netlists | `make reset-x` |
-| Four-state power cut | outputs known, table intact, correct replies after wake-up | passes on the RTL and on the synthesized top with the placed slices | `make power-cut` |
+| Four-state power cut | outputs known, table intact, correct replies after wake-up | passes on the RTL and on the synthesized top with the placed slices; not finished on the routed netlists (open) | `make power-cut` |
 
 
 ## What is closed and what is open
@@ -87,8 +87,11 @@ Also open, outside the sign-off command:
 - **Global route of the placed top**: one M6 track of overflow remains in the
   spine at placement (review item R3 asks for none); after the clock tree and
   in the routed top there is none.
-- The four-state power cut has run on the RTL and on the synthesized top with
-  the placed slices, and was started but not finished on the routed netlists.
+- The four-state power cut passes on the RTL and on the synthesized top with
+  the placed slices. On the routed netlists the simulation stalled at 582 ns of
+  simulated time (the simulator reported one time step standing for over
+  120 s) and was stopped after 55 minutes, so the acceptance run on the final
+  netlist is still to do.
 - `make signoff` (every level from a clean checkout) has not been timed end to
   end. Its parts took about 3 minutes for the slice's flow, 20 for the slice's
   sign-off, 5 for the top's flow and 45 for the top's sign-off without DRC,
