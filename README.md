@@ -92,6 +92,9 @@ Also open, outside the sign-off command:
   simulated time (the simulator reported one time step standing for over
   120 s) and was stopped after 55 minutes, so the acceptance run on the final
   netlist is still to do.
+- The slice's scan swap and stitch scripts (flow/amo_slice/) and the shared,
+  generalised copy that the top uses (flow/scan/) repeat each other. The slice
+  moves to the shared copy at its next rebuild, which needs its sign-off again.
 - `make signoff` (every level from a clean checkout) has not been timed end to
   end. Its parts took about 3 minutes for the slice's flow, 20 for the slice's
   sign-off, 5 for the top's flow and 45 for the top's sign-off without DRC,
