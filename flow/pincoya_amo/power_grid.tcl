@@ -35,17 +35,30 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -pitch 5.4 -offset 0.3 -nets VDD
 add_pdn_stripe -grid top -layer M5 -width 0.12 -pitch 5.4 -offset 3.0 -nets VSS
 
+# Every strap is listed, so that the floorplan step can find the ones that the
+# grid builder leaves out.
+set ::grid_straps {}
+
 # M8 bands across the die, offsets to the straps' centre lines
 # Over the slice rows M8 carries VDD_SW and VSS for the slices and VDD, which
 # crosses the slices to the channels. Over the spine and in the edge strips it
 # carries VDD and VSS only. VDD_SW comes nearest the die edges, so that the M9
-# straps under the outer bump rows reach them.
+# straps under the outer bump rows reach them. All of VDD spreads sideways on
+# the middle bands from the five bumps of the spine row, so their straps are
+# 1.8 um wide, just under the width from which the rules ask two cuts for each
+# connection. Wider straps, or slice-row bands closer than 4 um, lost whole
+# straps of their second and third nets in the grid builder.
+# The spine's step of 3.9 um leaves about 1 um between its outer straps and the
+# slices, whose spine-side pins the router reaches there. With 0.1 um the outer
+# stacks shorted the router's wires to those pins. Each M5 strap under an M8
+# strap of its net takes a via stack that blocks M6 tracks, so the spine gets
+# no more pairs.
 set north_top [expr {$::env(NORTH_ROW_Y) + $slice_height}]
 set bands [list \
   [list $core_bottom $::env(SOUTH_ROW_Y) 0.7 1.3 {VDD VSS} low] \
-  [list $::env(SOUTH_ROW_Y) $::env(SPINE_BOTTOM) 1.6 4.0 {VDD_SW VSS VDD} middle] \
-  [list $::env(SPINE_BOTTOM) $::env(SPINE_TOP) 1.6 4.0 {VDD VSS} middle] \
-  [list $::env(NORTH_ROW_Y) $north_top 1.6 4.0 {VDD VSS VDD_SW} middle] \
+  [list $::env(SOUTH_ROW_Y) $::env(SPINE_BOTTOM) 1.8 4.0 {VDD_SW VSS VDD} middle] \
+  [list $::env(SPINE_BOTTOM) $::env(SPINE_TOP) 1.8 3.9 {VDD VSS} middle] \
+  [list $::env(NORTH_ROW_Y) $north_top 1.8 4.0 {VDD VSS VDD_SW} middle] \
   [list $north_top $core_top 0.7 1.3 {VDD VSS} high]]
 foreach band $bands {
   lassign $band bottom top width step nets align
@@ -57,10 +70,12 @@ foreach band $bands {
     high { set first [expr {$top - $used + $width / 2 - $width}] }
     middle { set first [expr {$bottom + ($top - $bottom - $used + $width) / 2}] }
   }
-  set first [expr {$first - $core_bottom}]
   foreach net $nets {
     add_pdn_stripe -grid top -layer M8 -width $width -spacing [expr {$step - $width}] -pitch $pitch \
-      -offset $first -number_of_straps $count -nets $net
+      -offset [expr {$first - $core_bottom}] -number_of_straps $count -nets $net
+    for {set k 0} {$k < $count} {incr k} {
+      lappend ::grid_straps [list M8 $net [expr {$first + $k * $pitch}] $width]
+    }
     set first [expr {$first + $step}]
   }
 }
@@ -77,6 +92,39 @@ dict for {x kind} $columns {
     }
     add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 40.0 \
       -offset [expr {$x + $shift - $core_left}] -number_of_straps 1 -nets $net
+    lappend ::grid_straps [list M9 $net [expr {$x + $shift}] 1.6]
+  }
+}
+
+# M9 straps between the bump columns
+# M9 is the thinnest top metal, and a single VDD strap under each spine bump
+# left most of the drop on VDD between the bump and the spine's north and
+# south ends. The gaps between the bump columns, and beside the outer ones,
+# take VDD and VSS straps in turn, starting with the net of the nearer bump
+# column, at least 4.3 um apart. They pick up their current from the bumps
+# through the M8 bands.
+set gap_pitch 4.3
+set bump_reach 4.8
+set edges [list [list $core_left {}]]
+foreach x [lsort -real [dict keys $columns]] {
+  lappend edges [list $x [dict get $columns $x]]
+}
+lappend edges [list $core_right {}]
+for {set i 0} {$i < [llength $edges] - 1} {incr i} {
+  lassign [lindex $edges $i] left left_kind
+  lassign [lindex $edges [expr {$i + 1}]] right right_kind
+  set start [expr {$left_kind eq "" ? $left : $left + $bump_reach}]
+  set end [expr {$right_kind eq "" ? $right : $right - $bump_reach}]
+  set count [expr {int(($end - $start) / $gap_pitch) - 1}]
+  if {$count < 1} continue
+  set step [expr {($end - $start) / ($count + 1)}]
+  set kind [expr {$left_kind ne "" ? $left_kind : ($right_kind eq "power" ? (($count % 2) ? "power" : "ground") : (($count % 2) ? "ground" : "power"))}]
+  for {set j 1} {$j <= $count} {incr j} {
+    set net [expr {$kind eq "power" ? "VDD" : "VSS"}]
+    add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 40.0 \
+      -offset [expr {$start + $j * $step - $core_left}] -number_of_straps 1 -nets $net
+    lappend ::grid_straps [list M9 $net [expr {$start + $j * $step}] 1.6]
+    set kind [expr {$kind eq "power" ? "ground" : "power"}]
   }
 }
 
@@ -96,6 +144,13 @@ add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 1.616 -pitch 8.64 -o
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.08
 add_pdn_connect -grid slices -layers {M7 M8}
 
-# SRAM: its M4 supply pins join the M5 straps that cross it
-define_pdn_grid -name sram -macro -cells fakeram_256x128 -voltage_domains CORE -halo 1
+# SRAM: dense M5 straps on its M4 supply pins, stacked up to the M8 bands
+# With only the core grid's M5 straps across it, the SRAM's current came up
+# three thin straps, next to the hold buffers on its input pins, and made the
+# worst drop of VDD there. Over the SRAM no signal needs M5 to M7, so its own
+# straps stand 0.54 um apart and its stacks have no row limit. M5 widths are odd
+# multiples of the 24 nm minimum.
+define_pdn_grid -name sram -macro -cells fakeram_256x128 -voltage_domains CORE -halo 0
+add_pdn_stripe -grid sram -layer M5 -width 0.216 -spacing 0.324 -pitch 1.08 -offset 0.27 -nets {VDD VSS}
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.08

@@ -60,6 +60,39 @@ dict for {net points} $sources {
 }
 close $out
 
+# every strap of the grid script in place, along most of the core
+# The grid builder may shift a strap by less than its width, or cut it where it
+# passes another net's via, so the pieces near each strap are summed.
+lassign [ord::get_core_area] core_left core_bottom core_right core_top
+set missing {}
+foreach strap $::grid_straps {
+  lassign $strap layer net centre width
+  set covered 0.0
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} continue
+      lassign [lmap edge [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$edge / double($dbu)}}] left bottom right top
+      if {$layer eq "M8"} {
+        set across [expr {($bottom + $top) / 2}]
+        set length [expr {($right - $left) / ($core_right - $core_left)}]
+      } else {
+        set across [expr {($left + $right) / 2}]
+        set length [expr {($top - $bottom) / ($core_top - $core_bottom)}]
+      }
+      if {abs($across - $centre) < $width} {
+        set covered [expr {$covered + $length}]
+      }
+    }
+  }
+  if {$covered < 0.5} {
+    lappend missing [format "%s %s at %.3f" $layer $net $centre]
+  }
+}
+if {$missing ne {}} {
+  error "power grid: [llength $missing] of [llength $::grid_straps] straps missing or cut short: [join [lrange $missing 0 9] {, }]"
+}
+utl::info FLW 905 "power grid: all [llength $::grid_straps] straps of M8 and M9 in place"
+
 # every supply net in one piece
 foreach net {VDD VDD_SW VSS} {
   check_power_grid -net $net -floorplanning -dont_require_terminals
