@@ -22,7 +22,7 @@ export PRE_FLOORPLAN_TCL = $(SLICE_FLOW_DIR)/dont_use.tcl
 export POST_SYNTH_TCL = $(SLICE_FLOW_DIR)/outline.tcl
 -include $(WORK_HOME)/outline.mk
 export FOOTPRINT_TCL = $(SLICE_FLOW_DIR)/pins.tcl
-export POST_FLOORPLAN_TCL = $(SLICE_FLOW_DIR)/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(SLICE_FLOW_DIR)/../scan/swap.tcl
 export TAPCELL_TCL = $(SLICE_FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(SLICE_FLOW_DIR)/power_grid.tcl
 export POST_PDN_TCL = $(SLICE_FLOW_DIR)/write_floorplan.tcl
