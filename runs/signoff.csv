@@ -8,18 +8,18 @@ amo_slice,bench_translations_per_cycle,1
 amo_slice,bench_uncontended_latency_cycles,10
 amo_slice,bench_workload_end_ns,3297.3
 amo_slice,bench_workload_start_ns,1415.3
-amo_slice,cell_area_um2,2193.71
+amo_slice,cell_area_um2,2149.78
 amo_slice,core_area_um2,3242.65
 amo_slice,die_area_um2,3495.99
 amo_slice,excepted_endpoints,0
 amo_slice,exceptions,2
-amo_slice,hold_slack_ns,0.0102
+amo_slice,hold_slack_ns,0.008741
 amo_slice,period_ns,0.941
-amo_slice,power_mw,5.53129
-amo_slice,setup_slack_ns,0.037318
+amo_slice,power_mw,5.42645
+amo_slice,setup_slack_ns,0.039552
 amo_slice,synth_cells,8185
 amo_slice,timed_endpoints,16396
-amo_slice,wire_length_um,55095.4
+amo_slice,wire_length_um,53921
 pincoya_amo,bench_atomics_per_cycle,4
 pincoya_amo,bench_cycles,3536
 pincoya_amo,bench_fault_latency_cycles,4
