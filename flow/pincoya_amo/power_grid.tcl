@@ -148,9 +148,12 @@ add_pdn_connect -grid slices -layers {M7 M8}
 # With only the core grid's M5 straps across it, the SRAM's current came up
 # three thin straps, next to the hold buffers on its input pins, and made the
 # worst drop of VDD there. Over the SRAM no signal needs M5 to M7, so its own
-# straps stand 0.54 um apart and its stacks have no row limit. M5 widths are odd
-# multiples of the 24 nm minimum.
+# straps stand 0.54 um apart, starting 1.35 um in from its west edge, where the
+# signal pins are reached from M5. They are as wide as the core's M5 straps,
+# since a 0.216 um strap gave stacks whose M7 pads were a multiple of M7's
+# minimum width, which the rules bar. Four rows of cuts keep the stacks' M6
+# pads under the 0.64 um that the rules allow across M6.
 define_pdn_grid -name sram -macro -cells fakeram_256x128 -voltage_domains CORE -halo 0
-add_pdn_stripe -grid sram -layer M5 -width 0.216 -spacing 0.324 -pitch 1.08 -offset 0.27 -nets {VDD VSS}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 1.35 -nets {VDD VSS}
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.08
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.08 -max_rows 4
