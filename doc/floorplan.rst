@@ -226,30 +226,45 @@ VSS is shared.
    * - M7
      - over each slice
      - 0.544 um, VDD_SW and VSS at an 8.64 um pitch, on the slice's M6 supply straps
+   * - M5
+     - over the SRAM
+     - 0.216 um, VDD and VSS alternating every 0.54 um, on its M4 supply pins
    * - M8
      - slice rows
-     - 1.6 um, VDD_SW, VSS and VDD repeating every 12 um, VDD_SW nearest the die edge
+     - 1.8 um, VDD_SW, VSS and VDD repeating every 12 um, VDD_SW nearest the die edge
    * - M8
      - spine
-     - 1.6 um, VDD and VSS repeating every 8 um
+     - 1.8 um, VDD and VSS repeating every 7.8 um
    * - M8
      - edge strips
      - one 0.7 um VDD and one 0.7 um VSS strap
    * - M9
      - under each bump column
      - three 1.6 um straps 4 um apart
+   * - M9
+     - between the bump columns
+     - 1.6 um, VDD and VSS in turn, 4.3 to 5 um apart
 
 VDD reaches the edge strips and channels over M9 and the VDD straps on M8 that
 cross the slice rows. M5 joins M8 through stacked vias. The vias from M5 to M8
 and from M6 to M7 use a cut pitch of 0.08 um and those from M8 to M9 0.114 um,
 because the default via arrays break the kit's spacing rules there. The
-floorplan step stops unless each of VDD, VDD_SW and VSS is in one piece.
+floorplan step stops unless each of VDD, VDD_SW and VSS is in one piece, and
+unless every M8 and M9 strap of the grid script stands where it was asked for
+along at least half the core. The grid builder has dropped whole straps
+without an error: the second and third nets of each band, with straps wider
+than 1.8 um (the width from which the rules ask two cuts for each connection)
+or slice-row bands closer than 4 um.
 
 The grid is drawn to leave the spine's east-west tracks free. Every M5 strap
 takes an M4 pad at each rail that it meets, so the VDD and VSS straps stand
 half a pitch apart and no routing cell holds the pads of both. The stack from
 M5 to M8 keeps two rows of cuts, which gives M6 pads 0.13 um tall in place
-of the 1.57 um that a stack as wide as the M8 strap takes.
+of the 1.57 um that a stack as wide as the M8 strap takes. The spine's outer
+M8 straps stand about 1 um inside its edges, because stacks nearer the slices
+shorted the router's wires to the slices' spine-side pins. Over the SRAM no
+signal needs M5 to M7, so its own M5 straps are dense and their stacks to M8
+have no row limit.
 
 Bumps
 -----
@@ -265,10 +280,10 @@ uses as power sources: five points 3 um apart along each strap under the pad,
 since the pad meets the strap along its whole height.
 
 The five VDD bumps of the spine row feed the whole of VDD, that is the spine,
-the edge strips, the channels and the east column. With them the static drop
-on VDD is 3.10% at the workload's power, against the top's 2.0%, and it is
-largest north of the spine, at the east column's north end. The drop is
-spread over the whole stack: halving the resistance of M8, M9 and the vias
-from M5 to M9 together takes off only a third of it, and halving that of the
-rails, the M5 straps and the vias below them a fifth. Meeting the limit needs
-more VDD feed points, in the bump map, and not wider straps.
+the edge strips, the channels and the east column. M9 is the thinnest of the
+top metals in the kit's extraction rules (0.4 ohm a square), so with one VDD
+strap under each bump the drop was 3.10% at the workload's power, against the
+top's 2.0%, most of it on M9 between the bumps and the spine's north and
+south ends. With the M9 straps between the bump columns, the wider M8 bands
+and the SRAM's own M5 straps the drop is within the limit on every net (see
+the run record of the top, Power grid).
