@@ -58,7 +58,9 @@
       "tb/bank_model.sv",
       "tb/pincoya_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],

@@ -21,6 +21,7 @@ period=0.941
   echo tb/amo_ref_pkg.sv
   echo tb/bank_model.sv
   echo tb/pincoya_tb.sv
+  echo +incdir+tb
 } > "$build/files.f"
 
 runs=(

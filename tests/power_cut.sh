@@ -2,9 +2,10 @@
 # Usage: tests/power_cut.sh FILES.f ...
 set -u
 cd "$(dirname "$0")/.."
-: "${SIM:?}" "${SIM_TOP:?}" "${SIM_SEED:?}" "${SIM_FILES:?}" "${TESTS_CELLS:?}" "${SLICE_NAMES:?}"
+: "${SIM:?}" "${SIM_TOP:?}" "${SIM_SEED:?}" "${SIM_INCLUDE:?}" "${SIM_FILES:?}" "${TESTS_CELLS:?}" "${SLICE_NAMES:?}"
 build=${TESTS_BUILD:-build/tests}/power_cut
 seed=${SEED:-1}
+limit=${POWER_CUT_SECONDS:-1800}
 
 passed=0
 failed=0
@@ -23,10 +24,15 @@ for files in "$@"; do
     continue
   fi
 
+  # a stalled run fails after the limit instead of holding the whole suite
   # shellcheck disable=SC2086
-  $SIM $SIM_FILES "$folder/files.f" tb/amo_ref_pkg.sv tb/bank_model.sv tests/power_cut_tb.sv "$folder/slice_cut.sv" \
-    $SIM_TOP power_cut_tb $SIM_SEED "$seed" +seed="$seed" > "$folder/sim.log" 2>&1
+  timeout "$limit" $SIM ${SIM_INCLUDE}tb $SIM_FILES "$folder/files.f" tb/amo_ref_pkg.sv tb/bank_model.sv \
+    tests/power_cut_tb.sv "$folder/slice_cut.sv" $SIM_TOP power_cut_tb $SIM_SEED "$seed" +seed="$seed" \
+    > "$folder/sim.log" 2>&1
   status=$?
+  if [[ $status -eq 124 ]]; then
+    echo "$name: stopped after $limit s"
+  fi
 
   results=$(grep -E '^(pass|FAIL) ' "$folder/sim.log")
   run_passed=$(grep -c '^pass ' <<< "$results")

@@ -18,65 +18,7 @@ module power_cut_tb;
   localparam int SEGMENT_LIST [SEGMENTS] = '{1, 2, 7, 9, 200, 50};
   localparam int SPARE_SEGMENT = 77;
 
-  logic clk = 1'b0;
-  logic rclk = 1'b0;
-  logic rst_n = 1'b0;
-  logic rrst_n = 1'b0;
-
-  // router ports
-  logic [PORTS-1:0] req_valid = '0;
-  wire [PORTS-1:0] req_ready;
-  logic [PORTS-1:0][21:0] req_offset = '0;
-  logic [PORTS-1:0][3:0] req_opcode = '0;
-  logic [PORTS-1:0][10:0] req_tag = '0;
-  logic [PORTS-1:0][63:0] req_operand_a = '0;
-  logic [PORTS-1:0][63:0] req_operand_b = '0;
-  wire [PORTS-1:0] rsp_valid;
-  logic [PORTS-1:0] rsp_ready = '0;
-  wire [PORTS-1:0][10:0] rsp_tag;
-  wire [PORTS-1:0][63:0] rsp_data;
-  wire [PORTS-1:0][1:0] rsp_status;
-
-  // translation ports
-  wire out_valid;
-  logic out_ready = 1'b0;
-  wire [6:0] out_tile;
-  wire [55:0] out_addr;
-  wire [3:0] out_opcode;
-  wire [10:0] out_tag;
-  wire [63:0] out_operand_a;
-  wire [63:0] out_operand_b;
-  logic ls_req_valid = 1'b0;
-  wire ls_req_ready;
-  logic [7:0] ls_req_segment = '0;
-  logic [55:0] ls_req_offset = '0;
-  logic [3:0] ls_req_opcode = '0;
-  logic [10:0] ls_req_tag = '0;
-  logic [63:0] ls_req_operand_a = '0;
-  logic [63:0] ls_req_operand_b = '0;
-  wire ls_rsp_valid;
-  logic ls_rsp_ready = 1'b0;
-  wire [10:0] ls_rsp_tag;
-  wire [1:0] ls_rsp_fault;
-
-  // banks
-  wire [BANKS-1:0] bk_rd_en;
-  wire [BANKS-1:0][15:0] bk_rd_addr;
-  wire [BANKS-1:0][63:0] bk_rd_data;
-  wire [BANKS-1:0] bk_wr_en;
-  wire [BANKS-1:0][15:0] bk_wr_addr;
-  wire [BANKS-1:0][63:0] bk_wr_data;
-
-  // register port, power and test
-  logic reg_req = 1'b0;
-  wire reg_ack;
-  logic reg_write = 1'b0;
-  logic [11:0] reg_addr = '0;
-  logic [31:0] reg_wdata = '0;
-  wire [31:0] reg_rdata;
-  logic pwr_sleep_req = 1'b0;
-  wire pwr_sleep_ack;
-  wire [18:0] scan_out;
+  `include "pincoya_signals.svh"
 
 `define ROUTER_PORT(p) \
     .rtr``p``_req_valid(req_valid[p]), \
@@ -145,9 +87,9 @@ module power_cut_tb;
     .reg_rdata(reg_rdata),
     .pwr_sleep_req(pwr_sleep_req),
     .pwr_sleep_ack(pwr_sleep_ack),
-    .scan_en(1'b0),
-    .test_mode(1'b0),
-    .scan_in(19'd0),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
     .scan_out(scan_out)
   );
 
