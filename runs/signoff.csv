@@ -29,16 +29,16 @@ pincoya_amo,bench_translations_per_cycle,1
 pincoya_amo,bench_uncontended_latency_cycles,10
 pincoya_amo,bench_workload_end_ns,3297.3
 pincoya_amo,bench_workload_start_ns,1415.3
-pincoya_amo,cell_area_um2,7337.66
+pincoya_amo,cell_area_um2,7263.58
 pincoya_amo,core_area_um2,64282.1
 pincoya_amo,die_area_um2,65449.6
 pincoya_amo,excepted_endpoints,2504
 pincoya_amo,exceptions,13
-pincoya_amo,hold_slack_ns,0.010259
+pincoya_amo,hold_slack_ns,0.009354
 pincoya_amo,max_delays_ns,0.941
 pincoya_amo,period_ns,0.941
-pincoya_amo,power_mw,71.7107
-pincoya_amo,setup_slack_ns,0.034545
-pincoya_amo,synth_cells,24249
-pincoya_amo,timed_endpoints,61424
-pincoya_amo,wire_length_um,646440
+pincoya_amo,power_mw,70.7029
+pincoya_amo,setup_slack_ns,0.030915
+pincoya_amo,synth_cells,24216
+pincoya_amo,timed_endpoints,61408
+pincoya_amo,wire_length_um,642480
