@@ -15,3 +15,8 @@ pincoya_amo_first_route,pincoya_amo,grt,36.3,0,,1,,6256,684df65,global route of 
 pincoya_amo_first_route,pincoya_amo,cts,13.2,0,12.0,,,7178,684df65,hold margin 12 ps; 800 port buffers added after the repair, mostly bank outputs behind the held clamps
 pincoya_amo_first_route,pincoya_amo,grt,19.7,0,12.0,5,,7550,684df65,after the tree; 5 edges over the adjusted capacity with free tracks
 pincoya_amo_first_route,pincoya_amo,route,32.2,0,9.8,0,0,7550,684df65,extracted; insertion 444 ps and spread 94 ps derated at SS; SLVT 5.7%
+amo_slice_shared_scan,amo_slice,route,32.9,0,8.6,0,0,2150,4931c62,shared scan scripts; 33 of 3992 scan inputs moved; SIGNOFF PASS at +39.6 ps setup and +8.7 ps hold
+pincoya_amo_power_grid,pincoya_amo,place,-2.1,-2.1,,,,6257,43f28f4,ideal clocks; M9 straps between the bump columns and the SRAM's own M5 grid
+pincoya_amo_power_grid,pincoya_amo,grt,-4.4,-4.4,,0,,6257,43f28f4,global route of the placed top; no overflow; worst spine bin 95%
+pincoya_amo_power_grid,pincoya_amo,cts,21.7,0,12.0,,,7042,43f28f4,hold margin 12 ps
+pincoya_amo_power_grid,pincoya_amo,route,30.9,0,9.8,0,0,7476,43f28f4,extracted; SIGNOFF PASS at +30.9 ps setup and +9.4 ps hold; drop 1.62% on VDD
