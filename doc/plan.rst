@@ -758,7 +758,9 @@ Power and IR drop
 Static IR drop is limited to 3% on VDD and on VDD_SW at 1.25 times peak power.
 The drop scales with the current, so that is 3% / 1.25 = 2.4% at peak. The drops
 of the two levels add, and the limit is split 0.4% for the slice and 2.0% for the
-top. The SRAM counts 2.5 mW.
+top. The SRAM counts 2.5 mW. Sign-off adds that figure to the power that the
+SRAM's Liberty gives on the workload (3.0 mW), so the top's power and drop
+overstate the SRAM's share.
 
 The sign-off workload is the peak load at its worst legal placement. Each router
 port sends random-operand fetch-and-add and compare-swap to one fixed bank of the

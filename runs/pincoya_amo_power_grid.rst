@@ -91,6 +91,22 @@ The flow's slack after routing was +30.9 ps setup and +9.8 ps hold, the
 router left no violation, and the global route of the placed top had no
 overflow in the spine (worst spine bin 95%), which closes review item R3.
 
+DRC markers of the earlier partial run
+--------------------------------------
+
+The run of the deck alone on the earlier layout (see the top level's first
+route, Not checked) had listed GCUT.AUX.1, M4.W.5, M2.A.1, V1.M2.EN.2 and
+M5.W.5 markers from the windows' report files. Each of them lies within
+40 nm of the edge of the 0.6 um margin around its window, at a shape whose
+neighbour beyond the margin was left out of the cut (the gate that a DECAP's
+gate cut belongs to, the wire beyond a via pad). None touches its 10 um
+window, and sign-off counts only markers that do. The slice's passing run has
+the same kind in its margins. Cut again with a 2.0 um margin, the same
+windows had none of them at the old margin's edge. On the layout of commit
+43f28f4, the deck on the 141 windows of sign-off's draw, 13 more over the
+west spine end, the east column, three channels and the edge strips, and 30
+over the SRAM found no marker beyond the stock rules inside any window.
+
 Not checked
 -----------
 
