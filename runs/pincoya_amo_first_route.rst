@@ -226,7 +226,10 @@ Not checked
   its 141 windows. Beyond the rules that stock blocks break it had found
   GCUT.AUX.1 (81 markers, at the left edge of BUFx3 cells beside fill),
   M4.W.5 (26, M4 pieces 24 nm wide at cell pins), M2.A.1 (5), V1.M2.EN.2 (4,
-  at one OA332x1 pin) and M5.W.5 (4). They are not yet traced to their cause.
+  at one OA332x1 pin) and M5.W.5 (4), read from the windows' report files.
+  They were later traced to the edges of the windows' cut margins, which
+  sign-off does not count, and the cells named here were not their cause
+  (see the top level's power grid record).
 * The SRAM is timed by its typical view with a 10% derate, so paths through
   it are estimates.
 * IR drop counts each slice at the power of its own run and the SRAM at
