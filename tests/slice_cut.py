@@ -64,6 +64,21 @@ else:
 if not outputs or not (states or cell_states):
     sys.exit(f"nothing to cut in {arguments.module}")
 
+# The cut and the state check below both come from the timing libraries'
+# sequential flag, so a cell that the libraries miss or misread would leave a
+# flip-flop out of both unseen. Every instance must therefore be a known cell,
+# and the kit's own names of its storage cells must give the same count.
+KIT_STORAGE = re.compile(r"^(ASYNC_DFF|DFF|SDF|DHL|DLL|ICG)")
+unknown = sorted({instance.type for instance in module.instances if instance.type not in cells})
+if unknown:
+    sys.exit(f"{arguments.module}: cells with no timing model, so their state is unknown to the cut: "
+             + ", ".join(unknown[:10]))
+by_library = sum(1 for instance in module.instances if cells[instance.type].sequential)
+by_name = sum(1 for instance in module.instances if KIT_STORAGE.match(instance.type))
+if by_library != by_name:
+    sys.exit(f"{arguments.module}: {by_library} storage cells by the timing libraries but {by_name} "
+             "by the kit's cell names")
+
 
 def reference(name):
     if rtl or not re.search(r"[^A-Za-z0-9_]", name):
