@@ -472,7 +472,7 @@ First synthesis and Slice first route, at commit c5fdd7b).
        1,250 / (26 x 0.7) = 69 um, rounded to 70 um.
    * - Slice cell area
      - 2,000 to 2,400 um2
-     - 1,589 um2 synthesized, 2,194 um2 routed
+     - 1,589 um2 synthesized, 2,166 um2 routed (layout of commit 4931c62)
      - Itemized below.
    * - Slice outline
      - 70 x 52 um (3,640 um2)
@@ -652,7 +652,7 @@ follows, and the outline joins the limits from here on.
    * - Item
      - Measured
    * - Slice cell area
-     - 1,589 um2 synthesized (8,185 cells, ``REPLY_DEPTH`` = 24), 2,194 um2 routed
+     - 1,589 um2 synthesized (8,185 cells, ``REPLY_DEPTH`` = 24), 2,166 um2 routed (66.8% of the core) on the layout of commit 4931c62
    * - Slice outline
      - 68.148 x 51.300 um, 58.5% utilization at the floorplan
    * - Channels

@@ -17,91 +17,85 @@ every slice output.
 
 ## Targets and results
 
-Figures come from the runs named in the last column, on the layouts built from
-commit 684df65 (top flow) and c5fdd7b (slice flow), with the RTL frozen at
-abff1c1. Sign-off is the `signoff` command's run of each level (the slice's whole
-run, recorded in `runs/signoff.csv`; the top's run without its DRC deck); "flat"
-is the project's own flat timing and target scripts (`make flat-timing
-check-targets`) on the routed top with the routed slices. The run records in
-`runs/` give the details.
+Both levels give SIGNOFF PASS in a whole run of the `signoff` command, recorded
+in `runs/signoff.csv`: the slice on the layout built from commit 4931c62, and the
+top on the layout built from commit 43f28f4 with those slices (run at commit
+cc03efa). The RTL is frozen at abff1c1. "Flat" is the project's own flat timing
+and target scripts (`make flat-timing check-targets`) on the routed top with the
+routed slices. The run records in `runs/` give the details.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| CLK at SS (0.63 V, 100 C) | 941 ps | setup +34.5 ps top, +37.3 ps slice, +32.0 ps flat | sign-off of each level, flat |
-| Hold at every corner | 8 ps uncertainty | +10.3 ps top, +10.2 ps slice, +10.2 ps flat (FF) | sign-off, flat |
-| RCLK, scan shift | 200 MHz async, 100 MHz | met in every mode (shift setup +122.9 ps) | sign-off of the top |
-| Port budgets | router 376, load-store 470, banks 330 ps, register port 2.5 ns | met; worst router input +46.4 ps | sign-off (sdc, slack), flat |
+| CLK at SS (0.63 V, 100 C) | 941 ps | setup +30.9 ps top, +39.6 ps slice, +30.8 ps flat | sign-off of each level, flat |
+| Hold at every corner | 8 ps uncertainty | +9.4 ps top, +8.7 ps slice, +8.7 ps flat (FF) | sign-off, flat |
+| RCLK, scan shift | 200 MHz async, 100 MHz | met in every mode (shift setup +241.2 ps) | sign-off of the top |
+| Port budgets | router 376, load-store 470, banks 330 ps, register port 2.5 ns | met; worst router input +58.9 ps flat | sign-off (sdc, slack), flat |
 | Modes | func, slices_off, shift | all three timed at SS, TT and FF | sign-off of the top |
-| SLVT share | at most 25% of cells | top 5.7%, slice 0.6%, block 2.5% | flat |
-| Clock skew | 100 ps | 36.3 ps flat at SS over 40,606 sinks; top 29 ps | flat, sign-off |
-| Clock insertion delay | at most 595 ps | 414 ps flat at SS (the SRAM clock pin latest) | flat |
-| Slice utilization | 58% | 58.5% at the floorplan, 68.1% routed | flat |
+| SLVT share | at most 25% of cells | top 5.0%, slice 0.7%, block 2.3% | flat |
+| Clock skew | 100 ps | 31.4 ps flat at SS over 40,606 sinks; top 27 ps | flat, sign-off |
+| Clock insertion delay | at most 595 ps | 417 ps flat at SS (the SRAM clock pin latest) | flat |
+| Slice utilization | 58% | 58.5% at the floorplan, 66.8% routed | flat |
 | Channels | at most 12 um | 7.98 um between slices, 10.42 um to the SRAM | flat |
 | Routing layers | slices M6, top M7, M8 and M9 for power | met | flat, sign-off (routing) |
-| Static IR drop | 3% at 1.25 times peak: 0.4% slice, 2.0% top at peak | slice 0.346% (VDD_SW); top **3.10% on VDD (open)** | sign-off of each level |
+| Static IR drop | 3% at 1.25 times peak: 0.4% slice, 2.0% top at peak | slice 0.31% (VDD_SW); top 1.62% on VDD, 1.21% on VDD_SW and VSS | sign-off of each level |
+| DRC | no class of error beyond a stock block's | none at either level | sign-off (drc) |
 | Request to reply | at most 13 cycles | 10 cycles | bench `latency` |
 | Atomics per cycle | 4 across banks, 1 to one word | 4.0 and 1.0 | bench `workload`, `same_address` |
 | Translations per cycle | 1 | 1.0 | bench `workload` |
-| Cells (estimates) | 22,000 a slice, 17,000 top | 8,185 a slice at `REPLY_DEPTH` = 24, 24,258 top (synthesized) | First synthesis |
+| Cells (estimates) | 22,000 a slice, 17,000 top | 8,185 a slice at `REPLY_DEPTH` = 24, 24,216 top (synthesized) | First synthesis, sign-off (size) |
 | Isolation and scan domains | every VDD_SW net clamped, no chain across domains | 37 of 37 on the routed top | `make check-isolation` |
 | Scan | full scan, every chain flushed | 19 chains (16 in the slices, 3 in the top) shift on the routed netlists | `make scan-shift` |
 | Control outputs after reset | none unknown | 12 of 12 on the RTL and the routed netlists | `make reset-x` |
-| Four-state power cut | outputs known, table intact, correct replies after wake-up | passes on the RTL and on the synthesized top with the placed slices; not finished on the routed netlists (open) | `make power-cut` |
+| Four-state power cut | outputs known, table intact, correct replies after wake-up | 18 of 18 on the RTL and on the routed netlists | `make power-cut` |
+
+The DRC deck runs on 141 of the top's 703 windows of 10 um, as sign-off draws
+them with its default seed; four more draws (seeds 2 to 5, deck alone, on the
+same GDS) found no violation either. The slice is checked whole. Power and IR drop are
+estimates, since the SRAM has no power model of its own: sign-off counts it at
+its Liberty power on the workload plus the specification's 2.5 mW (5.5 mW in
+all). Paths through the SRAM are timed with its typical view and a derate.
 
 
 ## What is closed and what is open
 
 Closed:
 
-- The slice, `amo_slice`, gives SIGNOFF PASS in its whole sign-off run (every check,
-  DRC and LVS included), recorded in `runs/signoff.csv`.
-- RTL freeze is declared in the plan (doc/plan.rst, RTL freeze) at commit abff1c1
+- Both levels give SIGNOFF PASS in their whole sign-off runs (every check, DRC
+  and LVS included), recorded in `runs/signoff.csv`, and the project's own
+  scripts pass on the routed netlists: flat timing (96 of 96), the targets
+  (33 of 33), isolation, scan shift, reset from unknown and the four-state
+  power cut.
+- The top's static IR drop, 3.10% on VDD before, is 1.62% after M9 straps
+  were added between the bump columns and the SRAM got its own M5 grid
+  (`runs/pincoya_amo_power_grid.rst`).
+- The global route of the placed top has no overflow in the spine (review
+  item R3).
+- The slice takes the shared scan scripts in `flow/scan/`.
+- RTL freeze is declared in the design plan (section RTL freeze) at commit abff1c1
   with the measured outline: slice 68.148 x 51.3 um at 58.5% utilization,
   channels of 7.98 um, a 70.2 um spine and a 361.8 x 180.9 um die.
-- CI (`make ci`) passes on a clean checkout in about 18 minutes.
+- CI (`make ci`) passes on a clean checkout, in 12 minutes at commit d54a0b6.
 - The specification, the design-review record, the protocol models and their
   findings, the RTL at full size, the testbench (twelve runs, all passing, with
   line and branch coverage of 98.8% and 97.4% and every drawn mutant caught), the
   constraints of every mode, and both levels' flows from RTL to GDS.
-- At the top, the last sign-off run (every check but the DRC deck, recorded in
-  `runs/signoff.csv`) passes every check but the IR drop: slack and hold in
-  every mode and corner, clocks, electrical, equivalence, the RTL comparison,
-  gate-level simulation, coverage, mutants, structure, crossings, routing, grid,
-  LVS, power and levels. Its only other failures were pending rows that no
-  longer had anything under them, and those rows are gone.
 
-Open, each with its row in `signoff/pending`:
+Open:
 
-- **Static IR drop on VDD at the top**: 3.10% against the top's 2.0%, worst at a
-  clock buffer at the east column's north end (339.9, 132.0 um). The five VDD
-  bumps of the spine row feed the whole VDD net. Halving the resistance of M8,
-  M9 and the vias from M5 up takes off only a third of the drop, so the fix lies
-  in the grid below M5 around the east column or in the feed points.
-- **Top DRC**: the deck has not run whole at the top. A run of the deck alone
-  checked 36 of 141 windows and found markers in GCUT.AUX.1, M4.W.5, M2.A.1,
-  V1.M2.EN.2 and M5.W.5 beyond the rules that stock blocks break, not yet traced
-  to their cause.
+- `signoff/pending` is empty.
+- The DRC deck has not been run on every window of the top: five draws of 141
+  of its 703 windows each, which may overlap, found no violation, and the
+  windows that none of them drew are unchecked.
+- The power-cut test builds its check of the slices' state from the same list
+  of storage cells as the forces that cut them. That list is checked against
+  the kit's names of its storage cells and must cover every instance, but a
+  flip-flop that both the timing libraries and the names missed would go
+  unseen.
 
-Also open, outside the sign-off command:
-
-- **Global route of the placed top**: one M6 track of overflow remains in the
-  spine at placement (review item R3 asks for none); after the clock tree and
-  in the routed top there is none.
-- The four-state power cut passes on the RTL and on the synthesized top with
-  the placed slices. On the routed netlists the simulation stalled at 582 ns of
-  simulated time (the simulator reported one time step standing for over
-  120 s) and was stopped after 55 minutes, so the acceptance run on the final
-  netlist is still to do.
-- The slice's scan swap and stitch scripts (flow/amo_slice/) and the shared,
-  generalised copy that the top uses (flow/scan/) repeat each other. The slice
-  moves to the shared copy at its next rebuild, which needs its sign-off again.
-- `make signoff` (every level from a clean checkout) has not been timed end to
-  end. Its parts took about 3 minutes for the slice's flow, 20 for the slice's
-  sign-off, 5 for the top's flow and 45 for the top's sign-off without DRC,
-  with 10 cores.
-
-The design is therefore not signed off.
-
+`make signoff` rebuilds both levels from a clean checkout to GDS, runs the
+`signoff` command whole on each and then the project's own scripts; on a clean
+clone of commit d54a0b6 it passed in 85 minutes on 15 cores
+(`runs/clean_rebuild.rst`), most of it the top's sign-off (62 minutes).
 
 ## Use
 
@@ -117,6 +111,7 @@ ASAP7 platform, Verilator, KLayout and, for `make model`, Debian's `rumur`.
 | `make model` | Runs the two protocol models (outside CI) |
 | `make signoff-slice` | The slice from RTL to GDS and views, then its whole sign-off |
 | `make top-signoff` | The top from RTL to GDS, then its whole sign-off |
+| `make signoff` | Both levels from RTL to GDS with their whole sign-off, then flat timing, the targets, isolation, scan shift, reset from unknown and the power cut on the final netlists |
 
 Build outputs go to `build/`, which should be a link to a folder outside the
 checkout.
