@@ -68,15 +68,15 @@ seed. The deck alone was run on the same GDS with seeds 2 to 5
 (``signoff run -j 8 signoff/pincoya_amo.toml --only drc --seed N``), each a
 draw of 141 windows that may overlap the others:
 
-====  ==========  =======================================  ======
-Seed  Violations  Markers in rules that stock blocks break  Time
-====  ==========  =======================================  ======
-1     0           54,093                                   3,735 s (in the whole run, at 4 threads)
-2     0           53,904                                   1,194 s
-3     0           55,266                                   1,241 s
-4     0           52,397                                   1,300 s
-5     0           54,364                                   1,242 s
-====  ==========  =======================================  ======
+=======  ==========  ========================================  ======
+Seed     Violations  Markers in rules that stock blocks break  Time
+=======  ==========  ========================================  ======
+default  0           54,093                                    3,735 s (in the whole run, at 4 threads)
+2        0           53,904                                    1,194 s
+3        0           55,266                                    1,241 s
+4        0           52,397                                    1,300 s
+5        0           54,364                                    1,242 s
+=======  ==========  ========================================  ======
 
 Each of these runs is no sign-off, by the command's own verdict (PARTIAL),
 since it runs one check alone. How many distinct windows the five draws cover
