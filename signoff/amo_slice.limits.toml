@@ -22,3 +22,8 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# outline at RTL freeze: 68.148 x 51.3 um, the slice at 58% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 3500

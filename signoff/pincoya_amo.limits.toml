@@ -89,3 +89,8 @@ min = 1.0
 [[goal]]
 figure = "bench_max_uncontended_latency_cycles"
 max = 13
+
+# outline at RTL freeze: 361.8 x 180.9 um (2:1), from the slices at 58% utilization, 8 um channels and the spine
+[[goal]]
+figure = "die_area_um2"
+max = 65500
