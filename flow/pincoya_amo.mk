@@ -211,6 +211,15 @@ runs/pincoya_amo_final.png: $(TOP_BUILD)/final.def $(TOP_FLOW)/picture.tcl
 runs/pincoya_amo_spine_congestion.png: $(TOP_BUILD)/groute_summary.txt
 	convert $(TOP_BUILD)/groute_spine.ppm -filter point -resize 2000% $@
 
+# the placed top against its floorplan targets (the plan's and the flow's own)
+# TOP_CHECK_DEF=build/top/final.def checks the routed top the same way.
+TOP_CHECK_DEF ?= $(TOP_BUILD)/placed.def
+.PHONY: check-floorplan-top
+check-floorplan-top: $(TOP_BUILD)/placed.def
+	TOP_DEF=$(TOP_CHECK_DEF) OUTLINE_MK=$(TOP_BUILD)/orfs/outline.mk FLOW_CONFIG=$(TOP_FLOW)/config.mk \
+	SLICE_LEF=$(SLICE_LEF) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  openroad -no_splash -exit flow/check_floorplan_top.tcl
+
 # sign-off's early checks on the placed top
 early-top: $(TOP_BUILD)/placed.def
 	signoff run signoff/$(TOP).toml --early $(TOP_BUILD)/placed.def --out $(TOP_BUILD)/early -j 4
