@@ -2,7 +2,8 @@
 # Usage: tests/power_cut.sh FILES.f ...
 set -u
 cd "$(dirname "$0")/.."
-: "${SIM:?}" "${SIM_TOP:?}" "${SIM_SEED:?}" "${SIM_INCLUDE:?}" "${SIM_FILES:?}" "${TESTS_CELLS:?}" "${SLICE_NAMES:?}"
+: "${SIM:?}" "${SIM_TOP:?}" "${SIM_SEED:?}" "${SIM_INCLUDE:?}" "${SIM_FILES:?}" "${TESTS_CELLS:?}" "${SLICE_NAMES:?}" \
+  "${SLICE_SYNTH_REPORT:?}"
 build=${TESTS_BUILD:-build/tests}/power_cut
 seed=${SEED:-1}
 limit=${POWER_CUT_SECONDS:-1800}
@@ -17,7 +18,7 @@ for files in "$@"; do
 
   # outputs and state of every slice go unknown through a bound module
   if ! python3 tests/slice_cut.py --cells "$TESTS_CELLS" --files "$files" --names "$SLICE_NAMES" \
-      --out "$folder" > "$folder/cut.log" 2>&1; then
+      --synthesis-report "$SLICE_SYNTH_REPORT" --out "$folder" > "$folder/cut.log" 2>&1; then
     echo "FAIL $name: no cut module"
     tail -5 "$folder/cut.log"
     failed=$((failed + 1))

@@ -148,14 +148,22 @@ module power_cut_tb;
   // the slices' supply, as the bound cut modules see it
   logic slices_cut = 1'b0;
   int slices_seen_cut = 0;
+  int slices_counted = 0;
 
   function automatic void note_cut(bit outputs_unknown);
     check("slice outputs unknown while cut", outputs_unknown, "a forced slice output is known");
     slices_seen_cut++;
   endfunction
 
-  function automatic void note_state(bit state_unknown);
-    check("slice state unknown when the supply returns", state_unknown, "a slice register kept its value");
+  function automatic void note_state(int kept, int forced, int checked, int registers, string slice);
+    check("slice state unknown when the supply returns", kept == 0,
+          $sformatf("%s: %0d storage elements kept their value", slice, kept));
+    check("slice storage elements match synthesis", forced == registers && checked == registers,
+          $sformatf("%s: %0d registers in synthesis, but %0d storage elements forced and %0d checked", slice,
+                    registers, forced, checked));
+    $display("power cut: %s forced %0d and checked %0d storage elements, %0d registers in synthesis", slice,
+             forced, checked, registers);
+    slices_counted++;
   endfunction
 
   // phases
@@ -575,6 +583,8 @@ module power_cut_tb;
     // supply back, then wake-up
     slices_cut = 1'b0;
     wait_cycles(10);
+    check("slice storage elements match synthesis", slices_counted == 8,
+          $sformatf("%0d slices counted", slices_counted));
     #(0.29);
     pwr_sleep_req = 1'b0;
     waited = 0;

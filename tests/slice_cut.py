@@ -11,6 +11,7 @@ parser.add_argument("--cells", required=True, help="cell pins and functions from
 parser.add_argument("--files", required=True, help="file list of the design")
 parser.add_argument("--module", default="amo_slice")
 parser.add_argument("--names", help="synthesized slice netlist, whose register names stand for the RTL's variables")
+parser.add_argument("--synthesis-report", required=True, help="slice synthesis results, with its register count")
 parser.add_argument("--signal", default="power_cut_tb.slices_cut")
 parser.add_argument("--out", required=True, help="folder for slice_cut.sv and the file list files.f")
 arguments = parser.parse_args()
@@ -28,6 +29,17 @@ for path in files:
 if source is None:
     sys.exit(f"no module {arguments.module} in {arguments.files}")
 rtl = re.search(r"\balways(_ff)?\b", source) is not None
+
+# Synthesis counts its registers apart from the libraries and the netlist reader
+# that build the cut, so its count is the reference for the flip-flops cut.
+try:
+    with open(arguments.synthesis_report) as handle:
+        counts = re.findall(r"^registers\s+(\d+)\s*$", handle.read(), re.M)
+except OSError as error:
+    sys.exit(f"no synthesis report: {error}")
+if len(counts) != 1:
+    sys.exit(f"{arguments.synthesis_report}: no single registers line")
+registers = int(counts[0])
 
 
 scope = arguments.module
@@ -63,6 +75,12 @@ else:
 
 if not outputs or not (states or cell_states):
     sys.exit(f"nothing to cut in {arguments.module}")
+
+# the RTL's variables are counted in bits by the simulation alone
+flip_flops = sum(1 for name, cell in cell_states if not cell.clock_gate)
+if not rtl and flip_flops != registers:
+    sys.exit(f"{arguments.module}: {registers} registers in synthesis, but the cut forces and checks "
+             f"{flip_flops} flip-flops")
 
 # The cut and the state check below both come from the timing libraries'
 # sequential flag, so a cell that the libraries miss or misread would leave a
@@ -102,10 +120,12 @@ def each_cell(kind, template):
 widths = sum(len(module.port_bits(port)) for port in outputs)
 ports = ", ".join(f"{scope}.{port}" for port in outputs)
 lines = [f"module {arguments.module}_cut (", "  input logic cut", ");", "",
-         "  // outputs and state unknown while the supply is off", "  always @(posedge cut) begin"]
+         f"  localparam int REGISTERS = {registers};", "  int forced = 0;", "  int checked = 0;", "  int kept = 0;", "",
+         "  // outputs and state unknown while the supply is off", "  always @(posedge cut) begin",
+         "    forced = 0;"]
 lines += [f"    force {scope}.{port} = 'x;" for port in outputs]
 if rtl:
-    lines += [f"    force {reference(name)} = 'x;" for name in states]
+    lines += [f"    force {reference(name)} = 'x; forced += $bits({reference(name)});" for name in states]
     lines += each_cell("output", "    force {path} = 'x;")
 
     # A clock edge with unknown inputs stores an unknown bit in each clock
@@ -121,7 +141,8 @@ else:
     # The kit's cells keep their bit in a primitive that no force reaches, but
     # a change of the timing-check notifier sets that bit unknown.
     lines += each_cell("output", "    force {path} = 'x;")
-    lines += [f"    {reference(name)}.notifier = ({reference(name)}.notifier !== 1'b1);" for name, cell in cell_states]
+    lines += [f"    {reference(name)}.notifier = ({reference(name)}.notifier !== 1'b1);"
+              + ("" if cell.clock_gate else " forced++;") for name, cell in cell_states]
     lines += ["    #0.1;"]
 lines += [f"    {bench}.note_cut({{{ports}}} === {{{widths}{{1'bx}}}});", "  end", ""]
 
@@ -130,11 +151,12 @@ lines += ["  always @(negedge cut) begin"]
 lines += [f"    release {scope}.{port};" for port in outputs]
 lines += [f"    release {reference(name)};" for name in states]
 lines += each_cell("output", "    release {path};")
-lines += ["    #0.1;", f"    {bench}.note_state("]
-lines += [f"      {reference(name)} === 'x &&" for name in states]
-lines += [f"      {reference(name)}.{pin} === 'x &&" for name, cell in cell_states if not cell.clock_gate
-          for pin in cell.outputs()]
-lines += ["      1'b1);"]
+lines += ["    #0.1;", "    checked = 0;", "    kept = 0;"]
+lines += [f"    checked += $bits({reference(name)}); kept += $countbits({reference(name)}, '0, '1, 'z);"
+          for name in states]
+lines += [f"    checked++; kept += {{{', '.join(f'{reference(name)}.{pin}' for pin in cell.outputs())}}} !== 'x;"
+          for name, cell in cell_states if not cell.clock_gate]
+lines += [f'    {bench}.note_state(kept, forced, checked, REGISTERS, $sformatf("%m"));']
 lines += ["  end", "", "endmodule", "",
           f"bind {arguments.module} {arguments.module}_cut u_cut (.cut({arguments.signal}));", ""]
 
@@ -143,4 +165,4 @@ with open(os.path.join(arguments.out, "slice_cut.sv"), "w") as handle:
 with open(os.path.join(arguments.out, "files.f"), "w") as handle:
     handle.write("\n".join(files + [f"-v {path}" for path in libraries]) + "\n")
 print(f"{arguments.module} cut: {len(outputs)} output ports, {len(states)} register variables, "
-      f"{len(cell_states)} state cells ({'RTL' if rtl else 'netlist'})")
+      f"{len(cell_states)} state cells ({'RTL' if rtl else 'netlist'}), {registers} registers in synthesis")

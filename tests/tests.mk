@@ -15,6 +15,7 @@ TESTS_CELL_MODELS = $(foreach vt,$(TESTS_VTS),$(TESTS_BUILD)/cells/asap7_$(vt).v
 TOP_NETLIST ?= build/top/synth/synth.v
 SLICE_NETLIST ?= build/amo_slice/placed.v
 SLICE_NAMES ?= build/amo_slice/synth/synth.v
+SLICE_SYNTH_REPORT ?= $(dir $(SLICE_NAMES))results.txt
 SCAN_NETLIST ?= $(SLICE_NETLIST)
 SCAN_TOP ?= amo_slice
 ISOLATION_NETLIST ?= $(TOP_NETLIST)
@@ -28,6 +29,9 @@ tests: check-isolation scan-shift reset-x power-cut
 
 # the slice's placement writes its netlist beside the DEF
 build/amo_slice/placed.v: build/amo_slice/placed.def
+
+# synthesis writes its report beside the netlist
+$(SLICE_SYNTH_REPORT): $(SLICE_NAMES) ;
 
 # pins and functions of every cell, read once from the timing libraries
 $(TESTS_CELLS): tests/netlist.py $(ASAP7_SS_LIBS) $(TESTS_MACRO_LIBS)
@@ -52,8 +56,9 @@ TESTS_ENVIRONMENT = SIM='$(SIM)' SIM_TOP='$(SIM_TOP)' SIM_SEED='$(SIM_SEED)' SIM
   SIM_FILES='$(SIM_FILES)' TESTS_BUILD=$(TESTS_BUILD) TESTS_CELLS=$(TESTS_CELLS)
 
 power-cut: SIM = $(POWER_CUT_SIM)
-power-cut: $(TESTS_CELLS) $(TESTS_DESIGNS) $(SLICE_NAMES)
-	$(TESTS_ENVIRONMENT) SLICE_NAMES=$(SLICE_NAMES) bash tests/power_cut.sh $(TESTS_DESIGNS)
+power-cut: $(TESTS_CELLS) $(TESTS_DESIGNS) $(SLICE_NAMES) $(SLICE_SYNTH_REPORT)
+	$(TESTS_ENVIRONMENT) SLICE_NAMES=$(SLICE_NAMES) SLICE_SYNTH_REPORT=$(SLICE_SYNTH_REPORT) \
+	  bash tests/power_cut.sh $(TESTS_DESIGNS)
 
 reset-x: $(TESTS_CELLS) $(TESTS_DESIGNS)
 	$(TESTS_ENVIRONMENT) bash tests/reset_x.sh $(TESTS_DESIGNS)
