@@ -220,6 +220,20 @@ check-floorplan-top: $(TOP_BUILD)/placed.def
 	SLICE_LEF=$(SLICE_LEF) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  openroad -no_splash -exit flow/check_floorplan_top.tcl
 
+# The flow's own DRC step, the platform's KLayout deck over the whole merged
+# GDS, outside CI. Sign-off checks a sample of the top's windows, and the
+# rules with markers here are held to the ones that its run on the same GDS
+# met there.
+TOP_DRC = $(TOP_BUILD)/drc_full
+TOP_DRC_KNOWN ?= build/signoff/$(TOP)/drc/violations.txt
+.PHONY: drc-full-top
+drc-full-top: $(TOP_BUILD)/final.gds
+	mkdir -p $(TOP_DRC)
+	klayout -zz -rd in_gds=$(abspath $<) -rd report_file=$(abspath $(TOP_DRC))/full.lyrdb \
+	  -r $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc > $(TOP_DRC)/drc.log 2>&1 || { tail -20 $(TOP_DRC)/drc.log; exit 1; }
+	python3 $(TOP_FLOW)/drc_summary.py $(TOP_DRC)/full.lyrdb --known $(TOP_DRC_KNOWN) | tee $(TOP_DRC)/summary.txt; \
+	  exit $${PIPESTATUS[0]}
+
 # sign-off's early checks on the placed top
 early-top: $(TOP_BUILD)/placed.def
 	signoff run signoff/$(TOP).toml --early $(TOP_BUILD)/placed.def --out $(TOP_BUILD)/early -j 4
