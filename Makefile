@@ -33,6 +33,7 @@ SLICE_THREADS = 4
 include tools/tools.mk
 include tests/tests.mk
 include flow/targets.mk
+include tools/reports.mk
 include tools/handoff.mk
 
 .PHONY: synth-slice floorplan-slice place-slice cts-slice route-slice views-slice gds-slice signoff-slice

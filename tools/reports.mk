@@ -1,0 +1,82 @@
+# Worst paths of each level by class, on the final layouts and their
+# sign-off parasitics, timed in the layout tool. Run alone (make -f), this
+# file takes the tool layer itself.
+
+ifeq ($(origin LAYPNR),undefined)
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.PHONY: FORCE
+include tools/tools.mk
+endif
+
+REPORTS_DIR ?= build/reports
+REPORTS_THREADS = 4
+REPORT_LEVELS = slice top flat
+REPORT_CORNERS = slow fast
+
+# inputs, each of which can be set on make's command line
+REPORT_SLICE_DEF ?= build/amo_slice/final.def
+REPORT_TOP_DEF ?= build/top/final.def
+REPORT_SLICE_NETLIST ?= build/amo_slice/final.v
+REPORT_TOP_NETLIST ?= build/top/final.v
+REPORT_SLICE_VIEWS ?= build/amo_slice/views
+REPORT_TOP_PARASITICS ?= build/signoff/pincoya_amo/parasitics
+REPORT_SLICE_PARASITICS ?= build/signoff/amo_slice/parasitics
+
+# sign-off's extraction of each level, vias included
+# $(call slice_spef,SS|FF)
+slice_spef = $(REPORT_SLICE_PARASITICS)/$(1).spef
+top_spef = $(REPORT_TOP_PARASITICS)/$(1).spef
+
+# Sequential libraries without the clock gate's when condition, as sign-off
+# and the flat timing read them.
+REPORT_SRAM_LIB = $(ASAP7_LIB_DIR)/fakeram_256x128.lib
+# $(call report_libs,SS|TT|FF)
+report_libs = $(foreach lib,$(call asap7_libs,$(1)),$(if $(findstring _SEQ_,$(lib)),$(REPORTS_DIR)/liberty/$(notdir $(lib)),$(lib)))
+REPORT_SEQ_LIBS = $(foreach kit,SS FF,$(filter $(REPORTS_DIR)/liberty/%,$(call report_libs,$(kit))))
+
+$(REPORTS_DIR)/liberty/%.lib: $(ASAP7_LIB_DIR)/%.lib
+	@mkdir -p $(dir $@)
+	sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@
+
+REPORT_PLATFORM = $(FLOW_HOME)/platforms/asap7
+REPORT_CELL_LEFS = $(REPORT_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(REPORT_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+report_kit = $(patsubst slow,SS,$(patsubst fast,FF,$(1)))
+report_view = $(REPORT_SLICE_VIEWS)/amo_slice_$(1).lib
+
+# $(call report_environment,LEVEL,CORNER)
+report_environment_slice = TIMING_LIBS='$(call report_libs,$(call report_kit,$(2)))' \
+  LAYOUT_LEFS='$(REPORT_CELL_LEFS)' LAYOUT_DEF=$(REPORT_SLICE_DEF) \
+  LAYOUT_SPEF=$(call slice_spef,$(call report_kit,$(2))) TIMING_SDC=constraints/amo_slice/func.sdc
+report_environment_top = TIMING_LIBS='$(call report_libs,$(call report_kit,$(2))) $(REPORT_SRAM_LIB) $(call report_view,$(2))' \
+  LAYOUT_LEFS='$(REPORT_CELL_LEFS) $(REPORT_SLICE_VIEWS)/amo_slice.lef $(REPORT_PLATFORM)/lef/fakeram_256x128.lef' \
+  LAYOUT_DEF=$(REPORT_TOP_DEF) LAYOUT_SPEF=$(call top_spef,$(call report_kit,$(2))) \
+  TIMING_SDC=constraints/pincoya_amo/func.sdc
+report_environment_flat = TIMING_LIBS='$(call report_libs,$(call report_kit,$(2))) $(REPORT_SRAM_LIB)' \
+  TOP_NETLIST=$(REPORT_TOP_NETLIST) SLICE_NETLIST=$(REPORT_SLICE_NETLIST) \
+  TOP_SPEF=$(call top_spef,$(call report_kit,$(2))) SLICE_SPEF=$(call slice_spef,$(call report_kit,$(2))) \
+  TIMING_SDC=constraints/pincoya_amo/func.sdc
+report_environment = REPORT_LEVEL=$(1) REPORT_CORNER=$(2) $(report_environment_$(1))
+
+REPORT_SESSION = $(LAYPNR) -threads $(REPORTS_THREADS) -exit flow/reports/worst_paths.tcl
+REPORT_RESULTS = $(foreach level,$(REPORT_LEVELS),$(foreach corner,$(REPORT_CORNERS),$(REPORTS_DIR)/paths/$(level)-$(corner)/summary.rst))
+
+# Each run starts again, because the layouts and parasitics are read where
+# they lie and are never rebuilt from here.
+# $(REPORTS_DIR)/paths/LEVEL-CORNER/summary.rst
+$(REPORTS_DIR)/paths/%/summary.rst: $(REPORT_SEQ_LIBS) FORCE
+	@mkdir -p $(dir $@)
+	@rm -f $(dir $@)*.tsv $(dir $@)paths.json $@
+	$(call report_environment,$(firstword $(subst -, ,$*)),$(lastword $(subst -, ,$*))) REPORT_OUT=$(dir $@) \
+	  $(REPORT_SESSION) > $(dir $@)endpoints.log 2>&1 || { tail -20 $(dir $@)endpoints.log; exit 1; }
+	python3 flow/reports/worst_paths.py select --level $(firstword $(subst -, ,$*)) \
+	  --endpoints $(dir $@)endpoints.tsv --out $(dir $@)selected.tsv
+	$(call report_environment,$(firstword $(subst -, ,$*)),$(lastword $(subst -, ,$*))) REPORT_OUT=$(dir $@) \
+	  REPORT_SELECTED=$(dir $@)selected.tsv $(REPORT_SESSION) > $(dir $@)paths.log 2>&1 \
+	  || { tail -20 $(dir $@)paths.log; exit 1; }
+	python3 flow/reports/worst_paths.py tables --corner $(lastword $(subst -, ,$*)) --selected $(dir $@)selected.tsv \
+	  --paths $(dir $@)paths.json --out-tsv $(dir $@)paths.tsv --out-rst $@
+
+.PHONY: final-paths
+final-paths: $(REPORT_RESULTS)
