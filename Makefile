@@ -99,7 +99,8 @@ $(SLICE_BUILD)/final.png: $(SLICE_BUILD)/final.def $(SLICE_FLOW)/picture.tcl
 picture-slice: $(SLICE_BUILD)/final.png
 
 # the whole sign-off of the routed slice
-# SIGNOFF_FLAGS=--record writes its figures to runs/signoff.csv
+# SIGNOFF_FLAGS=--record writes its figures to runs/signoff.csv, and
+# SIGNOFF_FLAGS=--release runs the release bars; both levels take them.
 SIGNOFF_FLAGS =
 signoff-slice: $(SLICE_BUILD)/final.def $(SLICE_BUILD)/final.gds $(SLICE_BUILD)/views/$(SLICE_TOP).lef
 	signoff run -j $(SLICE_THREADS) $(SIGNOFF_FLAGS) signoff/amo_slice.toml --out build/signoff/amo_slice
@@ -137,6 +138,7 @@ $(FINAL_TESTS_LIST): FORCE
 signoff: signoff-slice
 	$(MAKE) top-signoff
 	$(MAKE) flat-timing check-targets
+	$(MAKE) top-check-floorplan TOP_CHECK_DEF=build/top/final.def
 	$(MAKE) $(FINAL_TESTS_LIST)
 	$(MAKE) check-isolation ISOLATION_NETLIST=build/top/final.v
 	$(MAKE) scan-shift SCAN_TOP=pincoya_amo SCAN_NETLIST='build/top/final.v build/amo_slice/final.v models/fakeram_256x128.v'

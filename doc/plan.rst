@@ -779,14 +779,39 @@ SLVT cells are at most 25% of the cells at each level and in all.
 
    * - Level
      - Estimate
+     - Synthesized
+     - Placed, functional
+     - Placed, in all
    * - ``amo_slice``
      - 22,000 cells
+     - 8,185
+     - 11,188
+     - 23,581
    * - ``pincoya_amo``
      - 17,000 cells
+     - 24,216
+     - 52,812
+     - 197,787
    * - Block
      - 8 x 22,000 + 17,000 = 193,000 cells
+     - 89,696
+     - 142,316
+     - 386,427
 
 The first synthesis counts both levels, and ``REPLY_DEPTH`` is then set within 8
 to 24 to come nearest the slice estimate. The itemized slice is expected to fall
 short even at 24, where it gains 8 x 84 = 672 flip-flops over the planned 16. The
 shortfall is recorded, and no logic is added to reach a size.
+
+The placed counts come from the final layouts (run record Placed instances of
+the final route). Functional instances are the logic, the repair's buffers and
+inverters, the hold buffers and the clock tree. The block's figures expand the
+eight slices, and the SRAM is counted in its total only. The rest are taps (11,655) and fill and decap
+cells (232,455). The planned size of the block is therefore about 154,000 placed
+instances without fill and decap, 20% under the statement's 193,000. Each slice
+places half its estimate, because the itemized logic is that size (review item
+R13). The top places three times its estimate, because the repair rebuffers the
+spine's long nets (13,920 buffers), hold repair adds 7,443 buffers, and the 8,856
+flip-flops of the port registers and the 1,488 clamps alone come to more than
+half of the 17,000. With fill and decap cells, the block holds 386,427
+instances, twice the statement's figure.

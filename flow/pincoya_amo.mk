@@ -184,7 +184,7 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.inputs
 
 # the whole sign-off of the routed top; the slice's own run must have passed
 signoff-top: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds
-	signoff run -j 4 signoff/$(TOP).toml --out build/signoff/$(TOP)
+	signoff run -j 4 $(SIGNOFF_FLAGS) signoff/$(TOP).toml --out build/signoff/$(TOP)
 
 # picture of the placed top
 # It is drawn at 0.25 um a pixel, the coarsest at which standard cells still
