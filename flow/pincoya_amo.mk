@@ -221,26 +221,29 @@ check-floorplan-top: $(TOP_BUILD)/placed.def
 	  openroad -no_splash -exit flow/check_floorplan_top.tcl
 
 # The flow's own DRC step, the platform's KLayout deck over the whole merged
-# GDS, outside CI. Sign-off checks a sample of the top's windows. One run of
-# the deck over the whole die uses about two cores and had done 43 of its 272
-# rules after an hour, so the die is cut into strips that run side by side,
-# each with a margin whose markers belong to its neighbour. The rules with
-# markers are held to those that sign-off's run on the same GDS met.
-TOP_DRC = $(TOP_BUILD)/drc_strips
-TOP_DRC_STRIPS = 6
+# GDS, outside CI. Sign-off checks a sample of the top's windows. The deck's
+# latch-up rule grows every active area by 30 um, and its cost grows much faster
+# than the area: one run over the whole die, and runs on six strips of it, were
+# still in that rule after an hour. The die is cut into tiles of 20 um instead,
+# each with a margin whose markers belong to its neighbour, and the tiles run
+# side by side. The rules with markers are held to those that sign-off's run on
+# the same GDS met.
+TOP_DRC = $(TOP_BUILD)/drc_tiles
+TOP_DRC_TILE_UM = 20
 TOP_DRC_MARGIN_UM = 2
+TOP_DRC_JOBS = 12
 TOP_DRC_KNOWN ?= build/signoff/$(TOP)/drc/violations.txt
 TOP_DRC_DECK = $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
 .PHONY: drc-full-top
 drc-full-top: $(TOP_BUILD)/final.gds
 	rm -rf $(TOP_DRC)
 	mkdir -p $(TOP_DRC)
-	klayout -b -r $(TOP_FLOW)/drc_strips.py -rd gds=$(abspath $<) -rd out=$(abspath $(TOP_DRC)) \
-	  -rd strips=$(TOP_DRC_STRIPS) -rd margin=$(TOP_DRC_MARGIN_UM)
-	seq 0 $$(($(TOP_DRC_STRIPS) - 1)) | xargs -P $(TOP_DRC_STRIPS) -I{} sh -c \
-	  'klayout -zz -rd in_gds=$(abspath $(TOP_DRC))/strip{}.gds -rd report_file=$(abspath $(TOP_DRC))/strip{}.lyrdb \
-	    -r $(TOP_DRC_DECK) > $(TOP_DRC)/strip{}.log 2>&1 || { echo "strip{}: the deck failed"; tail -5 $(TOP_DRC)/strip{}.log; exit 1; }'
-	python3 $(TOP_FLOW)/drc_summary.py --strips $(TOP_DRC)/strips.txt --known $(TOP_DRC_KNOWN) | tee $(TOP_DRC)/summary.txt; \
+	klayout -b -r $(TOP_FLOW)/drc_tiles.py -rd gds=$(abspath $<) -rd out=$(abspath $(TOP_DRC)) \
+	  -rd tile=$(TOP_DRC_TILE_UM) -rd margin=$(TOP_DRC_MARGIN_UM)
+	cut -d' ' -f1 $(TOP_DRC)/tiles.txt | xargs -P $(TOP_DRC_JOBS) -I{} sh -c \
+	  'klayout -zz -rd in_gds=$(abspath $(TOP_DRC))/{}.gds -rd report_file=$(abspath $(TOP_DRC))/{}.lyrdb \
+	    -r $(TOP_DRC_DECK) > $(TOP_DRC)/{}.log 2>&1 || { echo "{}: the deck failed"; tail -5 $(TOP_DRC)/{}.log; exit 1; }'
+	python3 $(TOP_FLOW)/drc_summary.py --tiles $(TOP_DRC)/tiles.txt --known $(TOP_DRC_KNOWN) | tee $(TOP_DRC)/summary.txt; \
 	  exit $${PIPESTATUS[0]}
 
 # sign-off's early checks on the placed top

@@ -1,8 +1,8 @@
-# usage: drc_summary.py (REPORT.lyrdb | --strips STRIPS.txt) [--known MARKERS.txt]
+# usage: drc_summary.py (REPORT.lyrdb | --tiles TILES.txt) [--known MARKERS.txt]
 #
 # Markers by rule, from one report of the deck or from the reports of the
-# strips that drc_strips.py lists. A marker of a strip counts only where its
-# centre lies in the strip's own span. With --known, every rule with markers
+# tiles that drc_tiles.py lists. A marker of a tile counts only where its
+# centre lies in the tile's own span, so that none counts twice. With --known, every rule with markers
 # must also have them in the given list (one marker a line, rule first, as the
 # sign-off's windowed run writes it for the same GDS).
 
@@ -13,13 +13,15 @@ import re
 import sys
 import xml.etree.ElementTree as ElementTree
 
+import klayout.db as db
+
 parser = argparse.ArgumentParser()
 parser.add_argument("report", nargs="?")
-parser.add_argument("--strips")
+parser.add_argument("--tiles")
 parser.add_argument("--known")
 arguments = parser.parse_args()
-if bool(arguments.report) == bool(arguments.strips):
-    sys.exit("drc: give one report or --strips")
+if bool(arguments.report) == bool(arguments.tiles):
+    sys.exit("drc: give one report or --tiles")
 
 
 def read(path):
@@ -37,6 +39,23 @@ def read(path):
         name = category.findtext("name")
         rules[name] = name.strip() or (category.findtext("description") or "").split(" ")[0]
 
+    # A hierarchical run reports a marker in the cell that holds it, once for
+    # all of that cell's placements, so it is placed through each of them.
+    top = root.findtext("top-cell")
+    parents = {}
+    for cell in root.find("cells") if root.find("cells") is not None else []:
+        key = cell.findtext("name") + (f":{cell.findtext('variant')}" if cell.findtext("variant") else "")
+        references = cell.find("references")
+        parents[key] = [(reference.findtext("parent"), db.DCplxTrans.from_s(reference.findtext("trans")))
+                        for reference in (references if references is not None else [])]
+
+    def placements(key, depth=0):
+        if key == top:
+            return [db.DCplxTrans()]
+        if key not in parents or not parents[key] or depth > 20:
+            sys.exit(f"drc: {path}: cell {key} does not reach the top cell {top}")
+        return [outer * inner for parent, inner in parents[key] for outer in placements(parent, depth + 1)]
+
     for item in root.find("items"):
         category = (item.findtext("category") or "")[1:-1]
         if category not in rules or not rules[category]:
@@ -46,36 +65,42 @@ def read(path):
         if len(numbers) < 2 or len(numbers) % 2:
             sys.exit(f"drc: {path}: marker of {rules[category]} without a shape: {value!r}")
         xs, ys = numbers[0::2], numbers[1::2]
-        yield rules[category], (min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2, value
+        centre = db.DPoint((min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2)
+        for placement in placements(item.findtext("cell")):
+            point = placement * centre
+            yield rules[category], point.x, point.y, value
 
 
 markers = collections.Counter()
 places = {}
+tiles_read = margins = 0
 if arguments.report:
     sources = [(arguments.report, None)]
 else:
-    folder = os.path.dirname(arguments.strips)
+    folder = os.path.dirname(arguments.tiles)
     sources = []
-    with open(arguments.strips) as handle:
+    with open(arguments.tiles) as handle:
         for line in handle:
             name, left, bottom, right, top = line.split()
-            sources.append((os.path.join(folder, f"{name}.lyrdb"), (float(left), float(right))))
+            sources.append((os.path.join(folder, f"{name}.lyrdb"), tuple(map(float, (left, bottom, right, top)))))
     if not sources:
-        sys.exit(f"drc: no strips in {arguments.strips}")
+        sys.exit(f"drc: no tiles in {arguments.tiles}")
 
 for path, span in sources:
     kept = dropped = 0
     for rule, x, y, value in read(path):
-        if span and not span[0] <= x < span[1]:
+        if span and not (span[0] <= x < span[2] and span[1] <= y < span[3]):
             dropped += 1
             continue
         kept += 1
         markers[rule] += 1
-        places.setdefault(rule, value)
+        places.setdefault(rule, f"({x:.3f}, {y:.3f}) {value.split(':', 1)[0]}")
     if span:
-        print(f"drc: {os.path.basename(path)} x {span[0]:.3f} to {span[1]:.3f} um: {kept} markers, "
-              f"{dropped} in its margins left to its neighbours")
+        tiles_read += 1
+        margins += dropped
 
+if tiles_read:
+    print(f"drc: {tiles_read} tiles read, {margins} markers in their margins left to their neighbours")
 print(f"drc: {sum(markers.values())} markers in {len(markers)} rules")
 for rule, count in markers.most_common():
     print(f"  {rule:<16} {count:>8}   first at {places[rule]}")
