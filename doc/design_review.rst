@@ -12,7 +12,9 @@ ports on one bank, four ports on four banks, out-of-order completion in two
 slices), and so did the deadlock argument, the SRAM read cycle, the dispatch loop,
 the bank port budgets, the IR split and the same-address forward. Findings R1 to
 R14 came from that review. The plan was fixed for each of them, and a second
-review of the fixed plan, done the same way, found S1 to S3.
+review of the fixed plan, done the same way, found S1 to S3. A review of the
+landed design before hand-off found H1 to H5, which concern its checks and
+records rather than the architecture.
 
 In the last column, names in code font are runs of the testbench, and the others
 are stages of the flow.
@@ -199,3 +201,56 @@ are stages of the flow.
        when the check passes or the fault reply has left.
      - ``workload`` (``translations_per_cycle``), and ``contention`` (a fault
        every cycle with ``ls_rsp_ready`` low)
+   * - H1
+     - The placed top is held to none of its floorplan targets in CI. A change
+       that flips a south-row slice, moves a bank port off the span of its
+       slice, moves ``clk`` from the southwest corner, rotates or moves the
+       SRAM, widens a channel past 12 um or puts a signal on M8 lands green.
+     - serious
+     - A floorplan check of the placed top runs in CI after the top's
+       placement, and in ``make signoff`` on the routed top. It checks slice
+       order, rows and orientation, the SRAM's place and orientation, pin edges
+       and spans by interface, the ``clk`` corner, channels, the spine, halos,
+       signal layers M2 to M7 and the grid on M8 and M9, and the top's scan
+       chains by clock and domain, against the plan and the flow's outline
+       settings.
+     - Top placement in CI (floorplan check), and six faulty copies of the
+       placed top, each caught on its own line
+   * - H2
+     - DRC of the top is sampled. Sign-off checks 141 of the top's 703 windows,
+       and the other windows of the layout that goes to hand-off have never
+       been checked.
+     - serious
+     - The flow's own DRC step runs the platform's KLayout deck over the whole
+       merged GDS of the top (``make top-drc-full``, outside CI), and each rule
+       with markers is held to those that sign-off's windows met on the same
+       GDS. The die is cut into tiles of 20 um with margins, because one run
+       over the whole die did not get past the deck's 30 um latch-up rule in
+       82 minutes.
+     - Whole-die DRC of the final top (``make top-drc-full``)
+   * - H3
+     - The four-state power cut builds its check of the slices' state from the
+       same cell list as the forces that cut them, so a storage element missed
+       by the list is missed by both.
+     - minor
+     - Each slice's storage count is held to the synthesized register count
+       (3,992), and the test fails on any difference between that count and
+       what it forces and checks.
+     - Power cut on the RTL and the routed netlists (38 of 38), and three bad
+       inputs that each fail it
+   * - H4
+     - The README gives each level's IR drop at peak, while the limit is 3% at
+       1.25 times peak on VDD and on VDD_SW and the drops of the two levels
+       add.
+     - minor
+     - The README states per rail the sum of both levels' drops scaled to 1.25
+       times peak against 3%: VDD 2.02%, VDD_SW 1.91%.
+     - Sign-off IR of both levels
+   * - H5
+     - The statement estimates about 193,000 placed instances, and the README
+       gives synthesized cells only.
+     - minor
+     - The placed instances of the routed block are counted by class, and the
+       plan's size is corrected: 142,316 functional instances, 386,427 with
+       taps, fill and decap.
+     - Run record Placed instances of the final route

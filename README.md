@@ -13,16 +13,19 @@ The slices are one hardened partition, `amo_slice`, placed eight times on the
 switched supply VDD_SW; the top level, `pincoya_amo`, stays on VDD and clamps
 every slice output.
 
-![The top level, routed](runs/pincoya_amo_final.png)
+<img src="runs/pincoya_amo_final.png" alt="The top level, routed" width="450">
+
+Release 1.0 is tagged `v1.0`.
 
 ## Targets and results
 
-Both levels give SIGNOFF PASS in a whole run of the `signoff` command, recorded
-in `runs/signoff.csv`: the slice on the layout built from commit 4931c62, and the
-top on the layout built from commit 43f28f4 with those slices (run at commit
-cc03efa). The RTL is frozen at abff1c1. "Flat" is the project's own flat timing
-and target scripts (`make flat-timing check-targets`) on the routed top with the
-routed slices. The run records in `runs/` give the details.
+Both levels give SIGNOFF PASS in whole runs of the `signoff` command with the
+final limits, the outline goals included, at commit e1ea377: the slice on its
+layout from commit 4931c62 and the top on its layout from commit 43f28f4, both
+rebuilt unchanged from a clean clone of commit d54a0b6 (run record Rebuild from
+a clean checkout). Their figures are in `runs/signoff.csv`. "Flat" is the
+project's own flat timing and target scripts (`make flat-timing
+check-targets`) on the routed top with the routed slices, in that rebuild.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -35,46 +38,66 @@ routed slices. The run records in `runs/` give the details.
 | Clock skew | 100 ps | 31.4 ps flat at SS over 40,606 sinks; top 27 ps | flat, sign-off |
 | Clock insertion delay | at most 595 ps | 417 ps flat at SS (the SRAM clock pin latest) | flat |
 | Slice utilization | 58% | 58.5% at the floorplan, 66.8% routed | flat |
-| Channels | at most 12 um | 7.98 um between slices, 10.42 um to the SRAM | flat |
-| Routing layers | slices M6, top M7, M8 and M9 for power | met | flat, sign-off (routing) |
-| Static IR drop | 3% at 1.25 times peak: 0.4% slice, 2.0% top at peak | slice 0.31% (VDD_SW); top 1.62% on VDD, 1.21% on VDD_SW and VSS | sign-off of each level |
-| DRC | no class of error beyond a stock block's | none at either level | sign-off (drc) |
+| Channels | at most 12 um | 7.98 um between slices, 10.42 um to the SRAM | flat, top floorplan check |
+| Outline (goal) | slice 3,500 um2, top 65,500 um2 | 3,496 um2 (68.148 x 51.3 um), 65,450 um2 (361.8 x 180.9 um) | sign-off (goals) |
+| Routing layers | slices M6, top M7, M8 and M9 for power | met | flat, sign-off (routing), top floorplan check |
+| Static IR drop | 3% at 1.25 times peak, on VDD and VDD_SW | VDD 2.02%, VDD_SW 1.91% (both levels added, see below) | sign-off of each level |
+| DRC | no class of error beyond a stock block's | none at either level; the top on 141 of its 703 windows | sign-off (drc) |
 | Request to reply | at most 13 cycles | 10 cycles | bench `latency` |
 | Atomics per cycle | 4 across banks, 1 to one word | 4.0 and 1.0 | bench `workload`, `same_address` |
 | Translations per cycle | 1 | 1.0 | bench `workload` |
-| Cells (estimates) | 22,000 a slice, 17,000 top | 8,185 a slice at `REPLY_DEPTH` = 24, 24,216 top (synthesized) | First synthesis, sign-off (size) |
+| Cells (estimates) | 22,000 a slice, 17,000 top, about 193,000 placed | synthesized 8,185 a slice at `REPLY_DEPTH` = 24 and 24,216 top; placed 142,316 functional, 386,427 in all | sign-off (size), run record Placed instances of the final route |
 | Isolation and scan domains | every VDD_SW net clamped, no chain across domains | 37 of 37 on the routed top | `make check-isolation` |
 | Scan | full scan, every chain flushed | 19 chains (16 in the slices, 3 in the top) shift on the routed netlists | `make scan-shift` |
 | Control outputs after reset | none unknown | 12 of 12 on the RTL and the routed netlists | `make reset-x` |
-| Four-state power cut | outputs known, table intact, correct replies after wake-up | 18 of 18 on the RTL and on the routed netlists | `make power-cut` |
+| Four-state power cut | outputs known, table intact, correct replies after wake-up | 38 of 38 on the RTL and the routed netlists, each slice's 3,992 flip-flops cut | `make power-cut` |
 
-The DRC deck runs on 141 of the top's 703 windows of 10 um, as sign-off draws
-them with its default seed; four more draws (seeds 2 to 5, deck alone, on the
-same GDS) found no violation either. The slice is checked whole. Power and IR drop are
-estimates, since the SRAM has no power model of its own: sign-off counts it at
-its Liberty power on the workload plus the specification's 2.5 mW (5.5 mW in
-all). Paths through the SRAM are timed with its typical view and a derate.
+### IR drop at 1.25 times peak
 
+The drops of the two levels add, and static drop scales with the current. Each
+rail's sum of the slice's and the top's worst drop at peak, from the sign-off
+runs above, is scaled by 1.25 and held to the specification's 3%. The slice has
+no VDD. The SRAM counts at its Liberty power on the workload (3.03 mW) plus the
+specification's 2.5 mW, 5.53 mW in all, and every slice copy counts at slice 0's
+power (5.426 mW), so the top's VDD and VDD_SW figures are overstated.
+
+| Rail | Slice at peak | Top at peak | Sum | At 1.25 times peak | Limit |
+|---|---|---|---|---|---|
+| VDD | none | 1.616% | 1.616% | 2.02% | 3% |
+| VDD_SW | 0.313% | 1.213% | 1.526% | 1.91% | 3% |
+| VSS | 0.204% | 1.210% | 1.414% | 1.77% | none stated |
+
+### Size
+
+The routed block holds 386,427 placed instances: 142,316 functional ones
+(89,238 logic, 28,596 repair buffers and inverters, 20,979 hold buffers, 3,503
+in the clock tree), the SRAM, 11,655 taps and 232,455 fill and decap cells (run
+record Placed instances of the final route). Without fill and decap that is about
+154,000, 20% under the statement's estimate of 193,000: the slices hold the
+itemized logic, half their estimate, while the top's repair and hold buffers
+put it at three times its own. The design plan, section Cells, gives the cause.
+No logic was added to reach a size.
+
+Power and IR drop are estimates, since the SRAM has no power model of its own.
+Paths through the SRAM are timed with its typical view and a derate.
 
 ## What is closed and what is open
 
 Closed:
 
-- Both levels give SIGNOFF PASS in their whole sign-off runs (every check, DRC
-  and LVS included), recorded in `runs/signoff.csv`, and the project's own
-  scripts pass on the routed netlists: flat timing (96 of 96), the targets
-  (33 of 33), isolation, scan shift, reset from unknown and the four-state
+- Both levels give SIGNOFF PASS in whole sign-off runs with the final limits
+  (every check, DRC and LVS included), and the project's own scripts pass on
+  the routed netlists: flat timing (96 of 96), the targets (33 of 33), the top's
+  floorplan check, isolation, scan shift, reset from unknown and the four-state
   power cut.
-- The top's static IR drop, 3.10% on VDD before, is 1.62% after M9 straps
-  were added between the bump columns and the SRAM got its own M5 grid
-  (`runs/pincoya_amo_power_grid.rst`).
-- The global route of the placed top has no overflow in the spine (review
-  item R3).
-- The slice takes the shared scan scripts in `flow/scan/`.
-- RTL freeze is declared in the design plan (section RTL freeze) at commit abff1c1
-  with the measured outline: slice 68.148 x 51.3 um at 58.5% utilization,
-  channels of 7.98 um, a 70.2 um spine and a 361.8 x 180.9 um die.
-- CI (`make ci`) passes on a clean checkout, in 12 minutes at commit d54a0b6.
+- The findings of the review before hand-off, H1 and H3 to H5 in the design
+  review record: the placed top is held to its floorplan targets in CI, the
+  power cut's storage count is held to synthesis, the IR drop is stated against
+  the limit as above, and the placed size is counted.
+- CI (`make ci`) passes on a clean checkout in 14 minutes at commit 00b69ef.
+- The worst paths of each level by class after the final route, the hold
+  buffers and where they sit (run record Worst paths of the final route).
+- The hand-off views, built and read back by `make handoff`.
 - The specification, the design-review record, the protocol models and their
   findings, the RTL at full size, the testbench (twelve runs, all passing, with
   line and branch coverage of 98.8% and 97.4% and every drawn mutant caught), the
@@ -83,35 +106,41 @@ Closed:
 Open:
 
 - `signoff/pending` is empty.
-- The DRC deck has not been run on every window of the top: five draws of 141
-  of its 703 windows each, which may overlap, found no violation, and the
-  windows that none of them drew are unchecked.
-- The power-cut test builds its check of the slices' state from the same list
-  of storage cells as the forces that cut them. That list is checked against
-  the kit's names of its storage cells and must cover every instance, but a
-  flip-flop that both the timing libraries and the names missed would go
-  unseen.
+- The whole-die DRC of the top (review item H2): `make top-drc-full` runs the
+  flow's KLayout deck over the whole GDS of the top in tiles of 20 um, and its
+  run on the release layout had not finished at the release commit. Until it
+  has, the top's DRC rests on sign-off's windows, five draws of 141 of 703, all
+  without violation.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS, runs the
-`signoff` command whole on each and then the project's own scripts; on a clean
-clone of commit d54a0b6 it passed in 85 minutes on 15 cores
-(`runs/clean_rebuild.rst`), most of it the top's sign-off (62 minutes).
+## Hand-off views
+
+`make handoff`, after `make signoff`, writes the views into `build/handoff/` from
+the final databases and reads each back; the integration notes describe them.
+
+| Level | Views |
+|---|---|
+| `pincoya_amo` | GDS with the slices merged; abstract LEF (pins on their edges and layers, M1 to M8 obstructed, VDD, VDD_SW and VSS pins on M9 at the bumps); Liberty at SS, TT and FF for the mode func; netlist, and one with supply pins; SPEF at SS, TT and FF; SDC of func, slices_off and shift; UPF; bump map |
+| `amo_slice` | LEF, Liberty at SS, TT and FF, netlist, SPEF and GDS, as the top used them |
 
 ## Use
 
 The design sign-off is the installed `signoff` command, which the project
 needs beside the synthesis, place-and-route, simulation and equivalence tools
 named in [tools/README.rst](tools/README.rst), OpenROAD-flow-scripts with its
-ASAP7 platform, Verilator, KLayout and, for `make model`, Debian's `rumur`.
+ASAP7 platform, Verilator, Yosys, KLayout and, for `make model`, Debian's
+`rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: `.ci/run`, which runs `signoff run signoff/pincoya_amo.toml --only lock,design,bench,mutants,coverage`, the same function checks of the slice, the slice's flow to placement with equivalence, its floorplan and scan check and `signoff run --early`, the slice's views, and the top's flow to placement with `signoff run --early` |
+| `make ci` | The test command: `.ci/run`, which runs `signoff run signoff/pincoya_amo.toml --only lock,design,bench,mutants,coverage`, the same function checks of the slice, the slice's flow to placement with equivalence, its floorplan and scan check and `signoff run --early`, the slice's views, and the top's flow to placement with `signoff run --early` and the top's floorplan check |
 | `tb/run.sh` | Builds the testbench and runs its twelve runs |
 | `make model` | Runs the two protocol models (outside CI) |
 | `make signoff-slice` | The slice from RTL to GDS and views, then its whole sign-off |
 | `make top-signoff` | The top from RTL to GDS, then its whole sign-off |
-| `make signoff` | Both levels from RTL to GDS with their whole sign-off, then flat timing, the targets, isolation, scan shift, reset from unknown and the power cut on the final netlists |
+| `make signoff` | Both levels from RTL to GDS with their whole sign-off, then flat timing, the targets, the top's floorplan check, isolation, scan shift, reset from unknown and the power cut on the final netlists; `SIGNOFF_FLAGS=--release` runs the release bars |
+| `make handoff` | The hand-off views into `build/handoff/`, each read back |
+| `make top-drc-full` | The platform's KLayout deck over the whole GDS of the top (outside CI) |
+| `make final-paths` | The worst paths of each level by class, after `make signoff` |
 
 Build outputs go to `build/`, which should be a link to a folder outside the
 checkout.
@@ -120,7 +149,8 @@ checkout.
 
 - [doc/plan.rst](doc/plan.rst): the design plan, with its floorplan, clocking and budgets
 - [doc/interface.rst](doc/interface.rst): ports, operations, ordering, registers and power control
-- [doc/design_review.rst](doc/design_review.rst): the review's failing cases and what covers each
+- [doc/integration.rst](doc/integration.rst): integration notes for the chip
+- [doc/design_review.rst](doc/design_review.rst): the reviews' failing cases and what covers each
 - [doc/protocol_models.rst](doc/protocol_models.rst): the protocol models and their findings
 - [doc/floorplan.rst](doc/floorplan.rst) and [doc/slice_budgets.rst](doc/slice_budgets.rst): the top's floorplan and the slice's port budgets
 - [runs/](runs/): the run table (`runs.csv`) and a record of each run that decided something
