@@ -22,3 +22,5 @@ pincoya_amo_power_grid,pincoya_amo,cts,21.7,0,12.0,,,7042,43f28f4,hold margin 12
 pincoya_amo_power_grid,pincoya_amo,route,30.9,0,9.8,0,0,7476,43f28f4,extracted; SIGNOFF PASS at +30.9 ps setup and +9.4 ps hold; drop 1.62% on VDD
 signoff_final_limits,amo_slice,signoff,39.6,0,8.7,0,0,2150,e1ea377,whole run with the outline goal (3496 of 3500 um2); SIGNOFF PASS
 signoff_final_limits,pincoya_amo,signoff,30.9,0,9.4,0,0,7264,e1ea377,whole run with the outline goal (65450 of 65500 um2); SIGNOFF PASS; 141 of 703 DRC windows
+release_1_0,amo_slice,signoff,39.6,0,8.7,0,0,2150,e3846bd,release run on a clean clone (signoff run --release); SIGNOFF PASS
+release_1_0,pincoya_amo,signoff,30.9,0,9.4,0,0,7264,e3846bd,release run on a clean clone (signoff run --release); SIGNOFF PASS; 141 of 703 DRC windows; make handoff passed

@@ -15,7 +15,9 @@ every slice output.
 
 <img src="runs/pincoya_amo_final.png" alt="The top level, routed" width="450">
 
-Release 1.0 is tagged `v1.0`.
+Release 1.0 is commit e3846bd, tagged `v1.0` (run record Release 1.0); the
+commits after it add run records and the whole-die DRC's second pass, and
+change neither the design nor its flow to GDS.
 
 ## Targets and results
 
@@ -23,7 +25,9 @@ Both levels give SIGNOFF PASS in whole runs of the `signoff` command with the
 final limits, the outline goals included, at commit e1ea377: the slice on its
 layout from commit 4931c62 and the top on its layout from commit 43f28f4, both
 rebuilt unchanged from a clean clone of commit d54a0b6 (run record Rebuild from
-a clean checkout). Their figures are in `runs/signoff.csv`. "Flat" is the
+a clean checkout). Their figures are in `runs/signoff.csv`. The release runs,
+`signoff run --release` of both levels through `make signoff` on a clean clone
+of the release commit e3846bd, gave every figure again (run record Release 1.0). "Flat" is the
 project's own flat timing and target scripts (`make flat-timing
 check-targets`) on the routed top with the routed slices, in that rebuild.
 
@@ -94,7 +98,10 @@ Closed:
   review record: the placed top is held to its floorplan targets in CI, the
   power cut's storage count is held to synthesis, the IR drop is stated against
   the limit as above, and the placed size is counted.
-- CI (`make ci`) passes on a clean checkout in 14 minutes at commit 00b69ef.
+- CI (`make ci`) passes on a clean checkout: 5 of 5 in 997 s at the release
+  commit e3846bd, beside the release runs.
+- Release 1.0: both levels give SIGNOFF PASS with `--release`, and `make
+  signoff` then `make handoff` pass on a clean clone (run record Release 1.0).
 - The worst paths of each level by class after the final route, the hold
   buffers and where they sit (run record Worst paths of the final route).
 - The hand-off views, built and read back by `make handoff`.
