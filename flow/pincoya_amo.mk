@@ -227,23 +227,48 @@ check-floorplan-top: $(TOP_BUILD)/placed.def
 # still in that rule after an hour. The die is cut into tiles of 20 um instead,
 # each with a margin whose markers belong to its neighbour, and the tiles run
 # side by side. The rules with markers are held to those that sign-off's run on
-# the same GDS met.
+# the same GDS met, after a second pass (drc-judge-top, see drc_summary.py):
+# tiles with latch-up markers are cut again with a margin of 8 um, so that each
+# clip of 36 um holds one of a slice's tap columns, which stand at most 25 um
+# apart, and the kit cells that hold markers of other rules are checked alone.
 TOP_DRC = $(TOP_BUILD)/drc_tiles
 TOP_DRC_TILE_UM = 20
 TOP_DRC_MARGIN_UM = 2
+TOP_DRC_WIDE_MARGIN_UM = 8
 TOP_DRC_JOBS = 12
 TOP_DRC_KNOWN ?= build/signoff/$(TOP)/drc/violations.txt
 TOP_DRC_DECK = $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
+TOP_DRC_KIT_GDS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+# $(call top_drc_deck,FOLDER) runs the deck on each FOLDER/NAME.gds that stdin names
+top_drc_deck = xargs -r -P $(TOP_DRC_JOBS) -I{} sh -c \
+	  'klayout -zz -rd in_gds=$(abspath $(1))/{}.gds -rd report_file=$(abspath $(1))/{}.lyrdb \
+	    -r $(TOP_DRC_DECK) > $(1)/{}.log 2>&1 || { echo "$(1)/{}: the deck failed"; tail -5 $(1)/{}.log; exit 1; }'
 .PHONY: drc-full-top
 drc-full-top: $(TOP_BUILD)/final.gds
+	test -s $(TOP_DRC_KNOWN) || { echo "drc: $(TOP_DRC_KNOWN) is missing; run the top's sign-off first"; exit 1; }
 	rm -rf $(TOP_DRC)
 	mkdir -p $(TOP_DRC)
 	klayout -b -r $(TOP_FLOW)/drc_tiles.py -rd gds=$(abspath $<) -rd out=$(abspath $(TOP_DRC)) \
 	  -rd tile=$(TOP_DRC_TILE_UM) -rd margin=$(TOP_DRC_MARGIN_UM)
-	cut -d' ' -f1 $(TOP_DRC)/tiles.txt | xargs -P $(TOP_DRC_JOBS) -I{} sh -c \
-	  'klayout -zz -rd in_gds=$(abspath $(TOP_DRC))/{}.gds -rd report_file=$(abspath $(TOP_DRC))/{}.lyrdb \
-	    -r $(TOP_DRC_DECK) > $(TOP_DRC)/{}.log 2>&1 || { echo "{}: the deck failed"; tail -5 $(TOP_DRC)/{}.log; exit 1; }'
-	python3 $(TOP_FLOW)/drc_summary.py --tiles $(TOP_DRC)/tiles.txt --known $(TOP_DRC_KNOWN) | tee $(TOP_DRC)/summary.txt; \
+	cut -d' ' -f1 $(TOP_DRC)/tiles.txt | $(call top_drc_deck,$(TOP_DRC))
+	$(MAKE) -f flow/$(TOP).mk --no-print-directory drc-judge-top
+
+# the second pass and the summary, on the tiles' reports as they stand
+.PHONY: drc-judge-top
+drc-judge-top:
+	test -s $(TOP_DRC)/tiles.txt || { echo "drc: no tiles in $(TOP_DRC); run drc-full-top"; exit 1; }
+	rm -rf $(TOP_DRC)/wide $(TOP_DRC)/cells
+	python3 $(TOP_FLOW)/drc_summary.py --tiles $(TOP_DRC)/tiles.txt --known $(TOP_DRC_KNOWN) --needs $(TOP_DRC)
+	if [ -s $(TOP_DRC)/wide.txt ]; then \
+	  klayout -b -r $(TOP_FLOW)/drc_tiles.py -rd gds=$(abspath $(TOP_BUILD)/final.gds) -rd out=$(abspath $(TOP_DRC))/wide \
+	    -rd tile=$(TOP_DRC_TILE_UM) -rd margin=$(TOP_DRC_WIDE_MARGIN_UM) -rd names=$(abspath $(TOP_DRC))/wide.txt \
+	  && cat $(TOP_DRC)/wide.txt | $(call top_drc_deck,$(TOP_DRC)/wide); fi
+	if [ -s $(TOP_DRC)/cells.txt ]; then \
+	  klayout -b -r $(TOP_FLOW)/drc_cells.py -rd kit="$(TOP_DRC_KIT_GDS)" -rd names=$(abspath $(TOP_DRC))/cells.txt \
+	    -rd out=$(abspath $(TOP_DRC))/cells \
+	  && cat $(TOP_DRC)/cells.txt | $(call top_drc_deck,$(TOP_DRC)/cells); fi
+	python3 $(TOP_FLOW)/drc_summary.py --tiles $(TOP_DRC)/tiles.txt --known $(TOP_DRC_KNOWN) \
+	  --wide $(TOP_DRC)/wide --cells $(TOP_DRC)/cells | tee $(TOP_DRC)/summary.txt; \
 	  exit $${PIPESTATUS[0]}
 
 # sign-off's early checks on the placed top

@@ -1,10 +1,27 @@
 # usage: drc_summary.py (REPORT.lyrdb | --tiles TILES.txt) [--known MARKERS.txt]
+#                       [--wide FOLDER] [--cells FOLDER] [--needs FOLDER]
 #
 # Markers by rule, from one report of the deck or from the reports of the
 # tiles that drc_tiles.py lists. A marker of a tile counts only where its
-# centre lies in the tile's own span, so that none counts twice. With --known, every rule with markers
-# must also have them in the given list (one marker a line, rule first, as the
-# sign-off's windowed run writes it for the same GDS).
+# centre lies in the tile's own span, so that none counts twice. With --known,
+# every rule with markers must also have them in the given list (one marker a
+# line, rule first, as the sign-off's windowed run writes it for the same GDS),
+# but for two kinds of marker that a tile cannot judge alone:
+#
+# - The latch-up rule reaches 30 um, further than a tile's margin, so a tile
+#   whose clip holds no substrate contact reports its devices although the
+#   uncut layout has contacts just outside. A tile's report in the --wide
+#   folder, cut again with a wider margin, stands in for its first report.
+#   Adding layout only adds contacts, so a device that the wider clip clears is
+#   clear in the whole die; a marker that stays counts as before.
+# - A marker that the deck reports inside a standard cell of the kit, at the
+#   very place where it reports one on that cell drawn alone (its report in the
+#   --cells folder), is the kit cell's own, and any block that places the cell
+#   breaks it too. It is counted apart and does not fail the run.
+#
+# --needs writes into a folder the tiles with latch-up markers (wide.txt) and
+# the kit cells that hold markers of rules beyond the known ones (cells.txt),
+# for those second runs, and judges nothing.
 
 import argparse
 import collections
@@ -19,6 +36,9 @@ parser = argparse.ArgumentParser()
 parser.add_argument("report", nargs="?")
 parser.add_argument("--tiles")
 parser.add_argument("--known")
+parser.add_argument("--wide")
+parser.add_argument("--cells")
+parser.add_argument("--needs")
 arguments = parser.parse_args()
 if bool(arguments.report) == bool(arguments.tiles):
     sys.exit("drc: give one report or --tiles")
@@ -68,48 +88,94 @@ def read(path):
         centre = db.DPoint((min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2)
         for placement in placements(item.findtext("cell")):
             point = placement * centre
-            yield rules[category], point.x, point.y, value
+            yield rules[category], point.x, point.y, value, item.findtext("cell")
 
+
+LATCH_UP = "ACTIVE.LUP.1"
+KIT_CELL = re.compile(r"^(\w+_ASAP7_75t_(?:R|L|SL))(?::\w+)?$")
 
 markers = collections.Counter()
 places = {}
-tiles_read = margins = 0
+in_kit_cells = collections.Counter()
+latch_up_tiles = set()
+kit_cells = set()
+lone_markers = {}
+tiles_read = margins = widened = 0
 if arguments.report:
-    sources = [(arguments.report, None)]
+    sources = [(arguments.report, None, None)]
 else:
     folder = os.path.dirname(arguments.tiles)
     sources = []
     with open(arguments.tiles) as handle:
         for line in handle:
             name, left, bottom, right, top = line.split()
-            sources.append((os.path.join(folder, f"{name}.lyrdb"), tuple(map(float, (left, bottom, right, top)))))
+            path = os.path.join(folder, f"{name}.lyrdb")
+            if arguments.wide and os.path.exists(os.path.join(arguments.wide, f"{name}.lyrdb")):
+                path = os.path.join(arguments.wide, f"{name}.lyrdb")
+                widened += 1
+            sources.append((path, tuple(map(float, (left, bottom, right, top))), name))
     if not sources:
         sys.exit(f"drc: no tiles in {arguments.tiles}")
 
-for path, span in sources:
-    kept = dropped = 0
-    for rule, x, y, value in read(path):
-        if span and not (span[0] <= x < span[2] and span[1] <= y < span[3]):
-            dropped += 1
-            continue
-        kept += 1
-        markers[rule] += 1
-        places.setdefault(rule, f"({x:.3f}, {y:.3f}) {value.split(':', 1)[0]}")
-    if span:
-        tiles_read += 1
-        margins += dropped
-
-if tiles_read:
-    print(f"drc: {tiles_read} tiles read, {margins} markers in their margins left to their neighbours")
-print(f"drc: {sum(markers.values())} markers in {len(markers)} rules")
-for rule, count in markers.most_common():
-    print(f"  {rule:<16} {count:>8}   first at {places[rule]}")
-
+known = None
 if arguments.known:
     with open(arguments.known) as handle:
         known = {line.split()[0] for line in handle if line.strip()}
     if not known:
         sys.exit(f"drc: {arguments.known} lists no marker")
+
+
+def lone(cell):
+    """The markers that the deck reports on a kit cell drawn alone, by rule and shape."""
+    if cell not in lone_markers:
+        path = os.path.join(arguments.cells, f"{cell}.lyrdb")
+        if not os.path.exists(path):
+            sys.exit(f"drc: no report of {cell} alone in {arguments.cells}")
+        lone_markers[cell] = {(rule, value) for rule, _, _, value, _ in read(path)}
+    return lone_markers[cell]
+
+
+for path, span, name in sources:
+    kept = dropped = 0
+    for rule, x, y, value, cell in read(path):
+        if span and not (span[0] <= x < span[2] and span[1] <= y < span[3]):
+            dropped += 1
+            continue
+        kept += 1
+        kit = KIT_CELL.match(cell or "")
+        if rule == LATCH_UP and name:
+            latch_up_tiles.add(name)
+        if known is not None and rule not in known and kit:
+            kit_cells.add(kit.group(1))
+            if arguments.cells and (rule, value) in lone(kit.group(1)):
+                in_kit_cells[rule] += 1
+                continue
+        markers[rule] += 1
+        places.setdefault(rule, f"({x:.3f}, {y:.3f}) {value.split(':', 1)[0]} in {cell}")
+    if span:
+        tiles_read += 1
+        margins += dropped
+
+if tiles_read:
+    print(f"drc: {tiles_read} tiles read, {widened} of them cut again with a wider margin, "
+          f"{margins} markers in their margins left to their neighbours")
+print(f"drc: {sum(markers.values())} markers in {len(markers)} rules")
+for rule, count in markers.most_common():
+    print(f"  {rule:<16} {count:>8}   first at {places[rule]}")
+for rule, count in in_kit_cells.most_common():
+    print(f"drc: {rule} has {count} markers inside kit cells, each also on the cell drawn alone")
+
+if arguments.needs:
+    os.makedirs(arguments.needs, exist_ok=True)
+    with open(os.path.join(arguments.needs, "wide.txt"), "w") as handle:
+        handle.writelines(f"{name}\n" for name in sorted(latch_up_tiles))
+    with open(os.path.join(arguments.needs, "cells.txt"), "w") as handle:
+        handle.writelines(f"{cell}\n" for cell in sorted(kit_cells))
+    print(f"drc: {len(latch_up_tiles)} tiles with latch-up markers and {len(kit_cells)} kit cells "
+          f"with markers of other rules listed in {arguments.needs}; not judged in this pass")
+    sys.exit(0)
+
+if known is not None:
     new = sorted(set(markers) - known)
     for rule in new:
         print(f"drc: {rule} has {markers[rule]} markers and is not among the {len(known)} known rules")
