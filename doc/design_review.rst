@@ -226,8 +226,13 @@ are stages of the flow.
        with markers is held to those that sign-off's windows met on the same
        GDS. The die is cut into tiles of 20 um with margins, because one run
        over the whole die did not get past the deck's 30 um latch-up rule in
-       82 minutes.
-     - Whole-die DRC of the final top (``make top-drc-full``)
+       82 minutes. A second pass cuts again, with a wider margin, the tiles
+       whose latch-up markers come from the cut, and checks alone the kit cells
+       that hold markers of other rules.
+     - Whole-die DRC of the top of release 1.0 (run record Whole-die DRC of
+       the top): every marker in the 13 known rules or the kit cells' own; the
+       summary seen failing on a tile's first report and on a wrong lone-cell
+       report
    * - H3
      - The four-state power cut builds its check of the slices' state from the
        same cell list as the forces that cut them, so a storage element missed

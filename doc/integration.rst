@@ -401,10 +401,16 @@ Sign-off runs the DRC deck on 141 of the die's 703 windows of 10 um, drawn with
 its default seed. It found no violation, and 54,093 markers in the 13 rules that
 stock blocks break too were not judged. Four more draws of 141 windows (seeds 2
 to 5, in the rebuild from a clean checkout) found none either, and they left
-unchecked the windows that no draw took. A run of the flow's KLayout deck over
-the whole die of the same GDS, in tiles of 20 um (``make top-drc-full``), had
-not finished at release 1.0, so until it has, those windows rest on the
-sampled checks alone. DRC and LVS take the SRAM as its LEF pins.
+unchecked the windows that no draw took. After release 1.0, the flow's KLayout
+deck ran over the whole die of the same GDS in 190 tiles of 20 um (``make
+top-drc-full``, run record Whole-die DRC of the top). Every marker lies in the
+13 rules that the windows met and that stock blocks break too, but for 17
+markers of three rules inside the kit cells ``TIEHIx1_ASAP7_75t_L`` and
+``DFFASRHQNx1_ASAP7_75t_R``, which the deck reports on each cell drawn alone. The
+latch-up rule reaches 30 um and was judged on clips of 24 um, and of 36 um
+where a clip fell between a slice's tap columns; a device that a clip clears is
+clear in the whole die, since more layout only adds contacts. DRC and LVS take
+the SRAM as its LEF pins.
 The kit has no LVS deck, so sign-off traces the metal and vias to the cells'
 pins and extracts no device, and it traces the slices to their pins and leaves
 their insides to the slice's own sign-off.

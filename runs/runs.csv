@@ -24,3 +24,4 @@ signoff_final_limits,amo_slice,signoff,39.6,0,8.7,0,0,2150,e1ea377,whole run wit
 signoff_final_limits,pincoya_amo,signoff,30.9,0,9.4,0,0,7264,e1ea377,whole run with the outline goal (65450 of 65500 um2); SIGNOFF PASS; 141 of 703 DRC windows
 release_1_0,amo_slice,signoff,39.6,0,8.7,0,0,2150,e3846bd,release run on a clean clone (signoff run --release); SIGNOFF PASS
 release_1_0,pincoya_amo,signoff,30.9,0,9.4,0,0,7264,e3846bd,release run on a clean clone (signoff run --release); SIGNOFF PASS; 141 of 703 DRC windows; make handoff passed
+pincoya_amo_whole_die_drc,pincoya_amo,drc,,,,,0,,3cc29bd,layout of release 1.0 (e3846bd); 190 tiles of 20 um and a second pass; 24692 markers all in the 13 known rules plus 17 inside kit cells; none beyond a stock block's

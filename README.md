@@ -46,7 +46,7 @@ check-targets`) on the routed top with the routed slices, in that rebuild.
 | Outline (goal) | slice 3,500 um2, top 65,500 um2 | 3,496 um2 (68.148 x 51.3 um), 65,450 um2 (361.8 x 180.9 um) | sign-off (goals) |
 | Routing layers | slices M6, top M7, M8 and M9 for power | met | flat, sign-off (routing), top floorplan check |
 | Static IR drop | 3% at 1.25 times peak, on VDD and VDD_SW | VDD 2.02%, VDD_SW 1.91% (both levels added, see below) | sign-off of each level |
-| DRC | no class of error beyond a stock block's | none at either level; the top on 141 of its 703 windows | sign-off (drc) |
+| DRC | no class of error beyond a stock block's | none at either level in sign-off (the top on 141 of its 703 windows); the whole top in 190 tiles: every marker in the 13 rules that stock blocks break, or the kit cells' own | sign-off (drc), run record Whole-die DRC of the top |
 | Request to reply | at most 13 cycles | 10 cycles | bench `latency` |
 | Atomics per cycle | 4 across banks, 1 to one word | 4.0 and 1.0 | bench `workload`, `same_address` |
 | Translations per cycle | 1 | 1.0 | bench `workload` |
@@ -94,10 +94,20 @@ Closed:
   the routed netlists: flat timing (96 of 96), the targets (33 of 33), the top's
   floorplan check, isolation, scan shift, reset from unknown and the four-state
   power cut.
-- The findings of the review before hand-off, H1 and H3 to H5 in the design
-  review record: the placed top is held to its floorplan targets in CI, the
-  power cut's storage count is held to synthesis, the IR drop is stated against
-  the limit as above, and the placed size is counted.
+- The findings of the review before hand-off, H1 to H5 in the design review
+  record: the placed top is held to its floorplan targets in CI, the whole die
+  of the top has been through the DRC deck, the power cut's storage count is
+  held to synthesis, the IR drop is stated against the limit as above, and the
+  placed size is counted.
+- The whole-die DRC of the top (`make top-drc-full`, outside CI, on the layout
+  of release 1.0; run record Whole-die DRC of the top): 190 tiles of 20 um in
+  2 h 54 min, then a second pass. Every marker lies in the 13 rules that
+  sign-off's windows met and that stock blocks break too, except 17 markers of
+  three rules inside the kit cells `TIEHIx1_ASAP7_75t_L` and
+  `DFFASRHQNx1_ASAP7_75t_R`, which the deck also reports on each cell alone.
+  Two tiles' latch-up markers, made by cutting between a slice's tap columns,
+  cleared on a wider clip. The latch-up rule is judged on clips of 24 to 36 um,
+  not on the die as one piece.
 - CI (`make ci`) passes on a clean checkout: 5 of 5 in 997 s at the release
   commit e3846bd, beside the release runs.
 - Release 1.0: both levels give SIGNOFF PASS with `--release`, and `make
@@ -112,12 +122,8 @@ Closed:
 
 Open:
 
-- `signoff/pending` is empty.
-- The whole-die DRC of the top (review item H2): `make top-drc-full` runs the
-  flow's KLayout deck over the whole GDS of the top in tiles of 20 um, and its
-  run on the release layout had not finished at the release commit. Until it
-  has, the top's DRC rests on sign-off's windows, five draws of 141 of 703, all
-  without violation.
+- Nothing of the statement's targets: `signoff/pending` is empty, and the bench
+  has no miss to list.
 
 ## Hand-off views
 
@@ -146,7 +152,8 @@ ASAP7 platform, Verilator, Yosys, KLayout and, for `make model`, Debian's
 | `make top-signoff` | The top from RTL to GDS, then its whole sign-off |
 | `make signoff` | Both levels from RTL to GDS with their whole sign-off, then flat timing, the targets, the top's floorplan check, isolation, scan shift, reset from unknown and the power cut on the final netlists; `SIGNOFF_FLAGS=--release` runs the release bars |
 | `make handoff` | The hand-off views into `build/handoff/`, each read back |
-| `make top-drc-full` | The platform's KLayout deck over the whole GDS of the top (outside CI) |
+| `make top-drc-full` | The platform's KLayout deck over the whole GDS of the top (outside CI), in tiles, then `make top-drc-judge` |
+| `make top-drc-judge` | The whole-die DRC's second pass and summary, on the tiles' reports as they stand |
 | `make final-paths` | The worst paths of each level by class, after `make signoff` |
 
 Build outputs go to `build/`, which should be a link to a folder outside the
