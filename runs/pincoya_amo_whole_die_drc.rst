@@ -156,6 +156,6 @@ Not checked
   device that a clip clears is clear in the whole die.
 - The SRAM is drawn as its LEF's outline and pins, as in sign-off, so its
   inside is not checked.
-- The slices are checked as placed in the top, each of the eight copies inside
-  the tiles over it.
+- The slice's own GDS was not run through the deck whole; its eight copies
+  were checked as placed in the top, in the tiles over them.
 

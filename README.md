@@ -25,11 +25,12 @@ Both levels give SIGNOFF PASS in whole runs of the `signoff` command with the
 final limits, the outline goals included, at commit e1ea377: the slice on its
 layout from commit 4931c62 and the top on its layout from commit 43f28f4, both
 rebuilt unchanged from a clean clone of commit d54a0b6 (run record Rebuild from
-a clean checkout). Their figures are in `runs/signoff.csv`. The release runs,
-`signoff run --release` of both levels through `make signoff` on a clean clone
-of the release commit e3846bd, gave every figure again (run record Release 1.0). "Flat" is the
+a clean checkout). Their figures are in `runs/signoff.csv`. "Flat" is the
 project's own flat timing and target scripts (`make flat-timing
-check-targets`) on the routed top with the routed slices, in that rebuild.
+check-targets`) on the routed top with the routed slices, in that rebuild. The
+release runs, `signoff run --release` of both levels through `make signoff` on
+a clean clone of the release commit e3846bd, gave every figure again (run
+record Release 1.0).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
