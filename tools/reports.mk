@@ -80,3 +80,50 @@ $(REPORTS_DIR)/paths/%/summary.rst: $(REPORT_SEQ_LIBS) FORCE
 
 .PHONY: final-paths
 final-paths: $(REPORT_RESULTS)
+
+# Trials on a level's database after its clock tree (run record Power and area
+# recovery): hold repair again at a margin, with or without the delay cells,
+# and the repair buffers taken out above a setup slack and the nets buffered
+# again. TRIAL_BUILD names the build whose databases are tried.
+TRIAL_LEVEL ?= top
+TRIAL_BUILD ?= build
+TRIAL_MARGIN ?= 5
+TRIAL_DELAY_CELLS ?= 1
+TRIAL_THRESHOLD ?= 250
+TRIAL_THREADS = 4
+trial_design = $(if $(filter slice,$(TRIAL_LEVEL)),amo_slice,pincoya_amo)
+trial_source = $(TRIAL_BUILD)/$(if $(filter slice,$(TRIAL_LEVEL)),amo_slice,top)
+
+# $(call run_trial,FOLDER,SCRIPT,SETTINGS)
+define run_trial
+rm -rf $(1)
+mkdir -p $(1)/results/asap7/$(trial_design)/base
+cp $(trial_source)/cts.odb $(1)/results/asap7/$(trial_design)/base/4_cts.odb
+cp $(trial_source)/cts.sdc $(1)/results/asap7/$(trial_design)/base/4_cts.sdc
+$(3) TRIAL_SDC=$(CURDIR)/constraints/$(trial_design)/flow.sdc TRIAL_OUT=$(abspath $(1)) \
+  $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(trial_design)/config.mk WORK_HOME=$(abspath $(1)) \
+  NUM_CORES=$(TRIAL_THREADS) SLICE_VIEWS=$(abspath $(TRIAL_BUILD)/amo_slice/views) \
+  run RUN_SCRIPT=$(CURDIR)/flow/reports/$(2) RUN_LOG_NAME_STEM=trial > $(1)/trial.log 2>&1 \
+  || { tail -20 $(1)/trial.log; exit 1; }
+cat $(1)/summary.txt
+endef
+
+HOLD_TRIAL = $(REPORTS_DIR)/trials/hold-$(TRIAL_LEVEL)-$(TRIAL_MARGIN)ps-$(if $(filter 1,$(TRIAL_DELAY_CELLS)),delay,buffers)
+REPAIR_TRIAL = $(REPORTS_DIR)/trials/repair-$(TRIAL_LEVEL)-$(TRIAL_THRESHOLD)ps
+
+.PHONY: hold-trial repair-trial slice-inputs
+hold-trial:
+	$(call run_trial,$(HOLD_TRIAL),hold_trial.tcl,TRIAL_MARGIN=$(TRIAL_MARGIN) TRIAL_DELAY_CELLS=$(TRIAL_DELAY_CELLS))
+	python3 flow/reports/hold_causes.py --endpoints $(HOLD_TRIAL)/endpoints.tsv --margin $(TRIAL_MARGIN)
+	python3 flow/reports/hold_causes.py --buffers $(HOLD_TRIAL)/buffers.tsv --margin $(TRIAL_MARGIN)
+
+repair-trial:
+	$(call run_trial,$(REPAIR_TRIAL),repair_trial.tcl,TRIAL_THRESHOLD=$(TRIAL_THRESHOLD))
+
+# earliest data at the slice inputs in the flat view at FF
+slice-inputs: $(REPORT_SEQ_LIBS)
+	@mkdir -p $(REPORTS_DIR)/slice_inputs
+	$(call report_environment,flat,fast) REPORT_OUT=$(REPORTS_DIR)/slice_inputs/fast.tsv \
+	  $(LAYPNR) -threads $(REPORTS_THREADS) -exit flow/reports/slice_inputs.tcl > $(REPORTS_DIR)/slice_inputs/fast.log 2>&1 \
+	  || { tail -20 $(REPORTS_DIR)/slice_inputs/fast.log; exit 1; }
+	python3 flow/reports/slice_inputs.py $(REPORTS_DIR)/slice_inputs/fast.tsv

@@ -18,8 +18,12 @@ ASAP7_SS_LIBS = $(call asap7_libs,SS)
 
 # Only DFFHQNx1 to x3 have scan twins (SDFHx1 to x3), so every other flip-flop
 # and latch is barred, with scan cells and clock gates, which the netlist gets
-# only by instance or by the scan swap.
-ASAP7_DONT_USE = DFFHQx4* DFFL* DFFASRHQN* ASYNC_DFF* SDF* DHL* DLL* ICG* *x1p*_ASAP7* *xp*_ASAP7*
+# only by instance or by the scan swap. The platform's small logic cells stay
+# barred, named by family so that the delay cells HB1xp67 to HB4xp67 are free
+# for hold repair.
+ASAP7_SMALL_CELLS = A2O1A1*xp* AOI*xp* HAxp* INVxp* MAJIxp* NAND*xp* NOR*xp* O2A1O1*xp* OAI*xp* XNOR2xp* XOR2xp*
+ASAP7_DONT_USE = DFFHQx4* DFFL* DFFASRHQN* ASYNC_DFF* SDF* DHL* DLL* ICG* *x1p*_ASAP7* \
+  $(addsuffix _ASAP7*,$(ASAP7_SMALL_CELLS))
 
 # $(call synthesize,TOP,FILES,SDC,PARAMETERS,OUT,THREADS)
 define synthesize
