@@ -179,8 +179,12 @@ top's. The SRAM's clock pin is taken off before the tree and then joins the
 leaf net of the nearest register that no clock gate serves, because the tree
 builder would otherwise clock it with the macros, early against the registers
 that it talks to. ``rclk`` gets its own small tree at the east end. Timing is
-repaired after the tree with the constraints read again, at both corners, with
-a hold margin of 12 ps.
+repaired after the tree with the constraints read again, at both corners.
+Before that repair, every repair buffer with over 235 ps of setup slack is
+taken out, except behind a port, and the nets are buffered again for slew,
+load and length and then for setup. Hold is repaired once, on the global
+routes, with a margin of 5 ps and the kit's delay cells (run record Power and
+area recovery).
 
 .. list-table:: Clock arrival after routing and extraction (ps)
    :header-rows: 1

@@ -7,7 +7,7 @@ within the 941 ps period, at SS (0.63 V, 100 C) with 5% late derate. The
 setup uncertainty of 28 ps comes on top of the slice's share. Every port is
 driven by a BUFx4_ASAP7_75t_R and loaded with 5 fF. The hold side of every
 port is 0 ps, since every path outside starts at a register of the same clock
-tree.
+tree, except the request inputs (see `Requests and credits`_).
 
 The delays used are read from the kit's SS Liberty at the slews and loads that
 these paths see:
@@ -86,6 +86,11 @@ up to about 300 um east to the farthest slice: 95 + 275 = 370 ps, or 390 ps
 with the late derate, rounded to 400. The credit goes back the same way,
 through a clamp, and updates the dispatcher's credit counter before its setup:
 45 + 275 + 100 + 20 = 440 ps, derated to 460.
+
+The request inputs have a hold budget of 25 ps. In the flat view at FF, every
+request bit reaches its slice at least 49.8 ps after that slice's mean
+register clock, through the dispatch register and the crossbar's multiplexer,
+and the budget takes half of that (run record Power and area recovery).
 
 Merge loop
 ----------

@@ -17,7 +17,7 @@ sdc = ["constraints/amo_slice/shift.sdc"]
 # port budgets, derived in the slice's budget document
 [[timing.port]]
 name = ["req*"]
-input_ns = [0.0, 0.40]
+input_ns = [0.025, 0.40]
 output_ns = [0.0, 0.46]
 
 [[timing.port]]
@@ -56,3 +56,4 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flip-flops become scan flip-flops after the floorplan, and the chains are stitched after the first placement"
+

@@ -16,9 +16,12 @@ set_load 5 [all_outputs]
 set outside [at_mean_arrival clk]
 
 # request from dispatch, launched in the west strip
+# The dispatch registers and the crossbar's multiplexers deliver a request no
+# earlier than 50 ps after the slice's mean clock at FF, so the hold budget
+# takes half of that and the slice pads no request input.
 set request_inputs [get_ports {req_valid req_port* req_seq* req_word* req_byte* req_opcode* req_tag* req_operand_a* req_operand_b*}]
 set_input_delay {*}$outside -max 400 $request_inputs
-set_input_delay {*}$outside -min 0 $request_inputs
+set_input_delay {*}$outside -min 25 $request_inputs
 set_output_delay {*}$outside -max 460 [get_ports req_credit]
 set_output_delay {*}$outside -min 0 [get_ports req_credit]
 

@@ -15,7 +15,7 @@ export ASAP7_USE_VT = RVT LVT SLVT
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
-export HOLD_SLACK_MARGIN = 12
+export HOLD_SLACK_MARGIN = 5
 
 # floorplan
 export PRE_FLOORPLAN_TCL = $(SLICE_FLOW_DIR)/dont_use.tcl

@@ -57,8 +57,52 @@ read_sdc $::env(TOP_TIMING_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# The timing-driven placement buffers the spine's long nets for the timing of
+# ideal clocks, and behind the tree most of those buffers stand on paths with
+# over a quarter of the period to spare. They are taken out, and the nets are
+# buffered again for slew, load and length and then for the timing that is
+# left. Buffers behind a port stay, since the reset and scan enable trees are
+# built for their own loads.
+proc port_rooted {inst} {
+  for {set step 0} {$step < 64} {incr step} {
+    set net [[$inst findITerm A] getNet]
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set inst $driver
+  }
+  return 0
+}
+
+set spare_buffers {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(rebuffer|load_slew|max_length|wire|split)[0-9]+$} [$inst getName]]} continue
+  set slack [get_property [get_pins [$inst getName]/Y] slack_max]
+  if {$slack ne "INF" && $slack > 235 && ![port_rooted $inst]} {
+    lappend spare_buffers [$inst getName]
+  }
+}
+if {[llength $spare_buffers]} {
+  remove_buffers {*}$spare_buffers
+}
+utl::info FLW 935 "[llength $spare_buffers] repair buffers with over 235 ps of setup slack taken out"
+estimate_parasitics -placement
+
 repair_design_helper
-repair_timing_helper
+
+# Hold is repaired once, on the global routes, whose wires and clock arrivals
+# lie nearer the final ones. Padded here on the placement's estimate too, the
+# same ends took buffers twice.
+repair_timing_helper -setup
 
 # The placement puts no buffer behind a held clamp, and setup repair may take
 # a port's buffer out, so every signal port that reaches logic without one

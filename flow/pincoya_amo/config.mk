@@ -20,7 +20,7 @@ export ADDITIONAL_LIBS = $(SLICE_VIEWS)/amo_slice_slow.lib $(PLATFORM_DIR)/lib/N
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/amo_slice_slow.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/amo_slice_fast.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
-export HOLD_SLACK_MARGIN = 12
+export HOLD_SLACK_MARGIN = 5
 
 # floorplan
 export PRE_FLOORPLAN_TCL = $(TOP_ROOT)/flow/amo_slice/dont_use.tcl
