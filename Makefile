@@ -143,3 +143,4 @@ signoff: signoff-slice
 	$(MAKE) check-isolation ISOLATION_NETLIST=build/top/final.v
 	$(MAKE) scan-shift SCAN_TOP=pincoya_amo SCAN_NETLIST='build/top/final.v build/amo_slice/final.v models/fakeram_256x128.v'
 	$(MAKE) reset-x power-cut TESTS_DESIGNS='build/tests/rtl.f $(FINAL_TESTS_LIST)'
+	$(MAKE) check-instances

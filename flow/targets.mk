@@ -92,4 +92,32 @@ $(LAYOUT_RESULTS): $(FINAL_TOP_NETLIST) $(FINAL_SLICE_NETLIST) $(FINAL_TOP_DEF) 
 	  --utilization-target $(UTILIZATION_TARGET) --channel-limit $(CHANNEL_LIMIT) \
 	  --results $@.new > $(dir $@)check_targets.log; mv $@.new $@
 
+# functional placed instances of the block, a target of release 1.1 (design
+# plan, Targets of release 1.1)
+FUNCTIONAL_INSTANCE_LIMIT ?= 125000
+
+.PHONY: check-instances
+check-instances: $(FINAL_TOP_DEF) $(FINAL_SLICE_DEF) $(TARGETS_SLICE_LEF)
+	@mkdir -p $(TARGETS_BUILD)/instances
+	python3 flow/reports/instance_counts.py --slice-def $(FINAL_SLICE_DEF) --top-def $(FINAL_TOP_DEF) \
+	  --lef $(TARGETS_LEFS) --counts $(TARGETS_BUILD)/instances/counts.rst --hold $(TARGETS_BUILD)/instances/hold_buffers.rst \
+	  --functional-max $(FUNCTIONAL_INSTANCE_LIMIT)
+
+# power of each level on the sign-off workload by group of instances, after
+# that level's whole sign-off run
+POWER_REPORTS = build/reports/power
+.PHONY: power-groups
+power-groups: $(POWER_REPORTS)/amo_slice/groups.txt $(POWER_REPORTS)/pincoya_amo/groups.txt
+
+$(POWER_REPORTS)/%/groups.txt: build/signoff/%/power/instances.tsv flow/reports/power_groups.py \
+  flow/reports/register_clock_power.tcl
+	@mkdir -p $(dir $@)
+	SIGNOFF_RUN=build/signoff/$* POWER_LIBS='$(call asap7_libs,TT)' POWER_OUT=$(dir $@)clock_pins.tsv \
+	  openroad -no_splash -threads $(TARGETS_THREADS) -exit flow/reports/register_clock_power.tcl \
+	  > $(dir $@)clock_pins.log 2>&1 || { tail -20 $(dir $@)clock_pins.log; exit 1; }
+	python3 flow/reports/power_groups.py --instances $< --clock-pins $(dir $@)clock_pins.tsv \
+	  --lef $(TARGETS_LEFS) > $@.new
+	mv $@.new $@
+	cat $@
+
 include tools/targets.mk

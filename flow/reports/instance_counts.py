@@ -12,13 +12,13 @@ RULES = [
     ("taps", "tap and row-end cells", r"^TAPCELL", None),
     ("fill and decap", "decap cells", r"^DECAP", None),
     ("fill and decap", "fill cells", r"^FILLER", None),
-    ("hold buffers", "hold repair", r"^BUF", r"^hold\d+$"),
+    ("hold buffers", "hold repair", r"^(BUF|HB)", r"^hold\d+$"),
     ("clock tree", "tree buffers", r"^BUF", r"^clkbuf_"),
     ("clock tree", "clock gates", r"^ICG", None),
-    ("repair buffers and inverters", "timing and slew repair", r"^(BUF|INV)", r"^(rebuffer|load_slew|max_length|split|wire)\d+$"),
-    ("repair buffers and inverters", "port buffers of the repair", r"^BUF", r"^(input|output)\d+$"),
-    ("repair buffers and inverters", "port buffers of the flow script", r"^BUF", r"^port_buffer_"),
-    ("repair buffers and inverters", "scan enable tree", r"^BUF", r"^scan_en_buffer_"),
+    ("repair buffers and inverters", "timing and slew repair", r"^(BUF|INV|HB)", r"^(rebuffer|load_slew|max_length|split|wire)\d+$"),
+    ("repair buffers and inverters", "port buffers of the repair", r"^(BUF|HB)", r"^(input|output)\d+$"),
+    ("repair buffers and inverters", "port buffers of the flow script", r"^(BUF|HB)", r"^port_buffer_"),
+    ("repair buffers and inverters", "scan enable tree", r"^(BUF|HB)", r"^scan_en_buffer_"),
     ("logic", "gates remapped by the repair", None, r"^remap\d+$"),
     ("logic", "flip-flops", r"^(SDF|DFF|ASYNC_DFF)", None),
     ("logic", "isolation clamps", r"^AND2", r"^u_clamp\d\.g_bit\[\d+\]\.u_and$"),
@@ -158,6 +158,15 @@ def counts_table(slice_components, top_components, masters, block):
     return summary, details
 
 
+def block_functional(slice_components, top_components, masters, block):
+    """Logic, repair, hold and clock tree instances of the top and every slice copy."""
+    slice_classes, _ = count(slice_components, masters)
+    top_classes, _ = count(top_components, masters)
+    copies = sum(1 for _, master, *_ in top_components if master == block)
+    kinds = ("logic", "repair buffers and inverters", "hold buffers", "clock tree")
+    return sum(top_classes.get(kind, 0) + copies * slice_classes.get(kind, 0) for kind in kinds)
+
+
 def boxes(components, masters, block_names):
     found = []
     for name, master, x, y, orientation in components:
@@ -247,6 +256,7 @@ def main():
     parser.add_argument("--near", type=float, default=5.0, help="distance in um that counts as at a pin")
     parser.add_argument("--counts", help="file for the count tables")
     parser.add_argument("--hold", help="file for the hold-buffer table")
+    parser.add_argument("--functional-max", type=int, help="fail above this many functional instances in the block")
     arguments = parser.parse_args()
 
     masters = read_lef(arguments.lef)
@@ -267,6 +277,11 @@ def main():
     if arguments.hold:
         with open(arguments.hold, "w") as out:
             out.write(hold)
+    if arguments.functional_max is not None:
+        functional = block_functional(slice_components, top_components, masters, arguments.block)
+        verdict = "PASS" if functional <= arguments.functional_max else "FAIL"
+        print(f"{verdict} functional instances {functional:,} (at most {arguments.functional_max:,})")
+        return 0 if verdict == "PASS" else 1
     return 0
 
 
