@@ -815,3 +815,49 @@ spine's long nets (13,920 buffers), hold repair adds 7,443 buffers, and the 8,85
 flip-flops of the port registers and the 1,488 clamps alone come to more than
 half of the 17,000. With fill and decap cells, the block holds 386,427
 instances, twice the statement's figure.
+
+Targets of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 meets every target of the statement, and its layouts carry more
+cells than the logic needs: 20,979 hold buffers, 28,596 repair buffers and
+inverters and about 4,100 inverters behind the top's flip-flops, which have only
+an inverted output, against 89,238 logic cells (run records Placed instances of
+the final route and First synthesis). Release 1.1 takes power and area out of
+the block at the same speed, outline and function. Its own targets are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1 target
+   * - Block power on the workload (``power_mw`` of ``pincoya_amo``)
+     - 70.70 mW
+     - at most 65.0 mW
+   * - Slice power on the workload (``power_mw`` of ``amo_slice``)
+     - 5.426 mW
+     - at most 5.00 mW
+   * - Functional placed instances of the block (logic, repair buffers and
+       inverters, hold buffers, clock tree), by the project's instance count
+     - 142,316
+     - at most 125,000
+   * - Standard-cell area of the slice (``cell_area_um2``)
+     - 2,149.8 um2
+     - at most 2,040 um2
+   * - Standard-cell area of the top (``cell_area_um2``)
+     - 7,263.6 um2
+     - at most 6,900 um2
+
+Every other target holds as in release 1.0: the statement's targets and limits,
+the outline, ``REPLY_DEPTH`` = 24 and the whole function, the SLVT share, and
+the IR drop. No margin is given away, so setup at SS keeps at least +25 ps at
+each level and in the flat timing, and hold stays at or above zero with the 8
+ps uncertainty at every corner. The testbench, its runs, seeds and plusargs
+stay as in release 1.0, so every power figure rests on the same activity. The
+SRAM keeps its count of 2.5 mW on top of its Liberty power, so its part of the
+block's power does not move.
+
+The power and area targets stand as goals in each level's sign-off
+configuration, and the instance count is checked by the project's own count.
+Each target that is not met stands in the pending list with its best figure.

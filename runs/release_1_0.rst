@@ -1,8 +1,9 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit e3846bd, tagged ``v1.0``. Its runs were made on a fresh
-clone of that commit with an empty ``build/`` (a link to a folder outside the
+Release 1.0 is commit e3846bd. The repository carries no tag for it, so the
+release is named by its commit. Its runs were made on a fresh clone of that
+commit with an empty ``build/`` (a link to a folder outside the
 checkout), one command after the other::
 
     make signoff SIGNOFF_FLAGS=--release

@@ -57,3 +57,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flip-flops become scan flip-flops after the floorplan, and the chains are stitched after the first placement"
 
+# targets of release 1.1 (design plan, Targets of release 1.1)
+[[goal]]
+figure = "power_mw"
+max = 5.00
+
+[[goal]]
+figure = "cell_area_um2"
+max = 2040

@@ -220,3 +220,12 @@ scheme = "other"
 from = ["rst_n", "rrst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers in scan shift, where the tester holds both resets steady"
+
+# targets of release 1.1 (design plan, Targets of release 1.1)
+[[goal]]
+figure = "power_mw"
+max = 65.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 6900

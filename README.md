@@ -15,8 +15,8 @@ every slice output.
 
 <img src="runs/pincoya_amo_final.png" alt="The top level, routed" width="450">
 
-Release 1.0 is commit e3846bd, tagged `v1.0` (run record Release 1.0); the
-commits after it add run records and the whole-die DRC's second pass, and
+Release 1.0 is commit e3846bd (run record Release 1.0). Releases are named by
+their commit, since the repository carries no tags. The commits after it add run records and the whole-die DRC's second pass, and
 change neither the design nor its flow to GDS.
 
 ## Targets and results
