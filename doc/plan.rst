@@ -644,7 +644,9 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit abff1c1. The floorplan built on it measures as
-follows, and the outline joins the limits from here on.
+follows, and the outline joins the limits from here on. The slice's floorplan
+step holds the slice at this outline whatever its synthesized area, and
+reports the utilization that it gives.
 
 .. list-table::
    :header-rows: 1

@@ -23,13 +23,20 @@ set margin 1.08
 set core_area [expr {$cell_area / $utilization}]
 set rows [expr {int(ceil(sqrt($core_area * $aspect) / $row))}]
 set sites [expr {int(ceil($core_area / ($rows * $row) / $site))}]
+puts [format "outline: cells %.1f um2 with scan would take %d rows of %d sites" $cell_area $rows $sites]
+
+# The outline is held at its size of RTL freeze, 1,222 sites by 182 rows, since
+# the top's floorplan and the limits are built on it.
+set rows 182
+set sites 1222
 set core_width [expr {$sites * $site}]
 set core_height [expr {$rows * $row}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 
-puts [format "outline: cells %.1f um2 with scan, core %.3f x %.3f um, die %.3f x %.3f um" \
-  $cell_area $core_width $core_height $die_width $die_height]
+puts [format "outline: cells %.1f um2 with scan, core %.3f x %.3f um, die %.3f x %.3f um, %.1f%% utilization" \
+  $cell_area $core_width $core_height $die_width $die_height \
+  [expr {100.0 * $cell_area / ($core_width * $core_height)}]]
 
 set out [open $::env(WORK_HOME)/outline.mk w]
 puts $out [format "export DIE_AREA = 0 0 %.3f %.3f" $die_width $die_height]
