@@ -25,3 +25,20 @@ signoff_final_limits,pincoya_amo,signoff,30.9,0,9.4,0,0,7264,e1ea377,whole run w
 release_1_0,amo_slice,signoff,39.6,0,8.7,0,0,2150,e3846bd,release run on a clean clone (signoff run --release); SIGNOFF PASS
 release_1_0,pincoya_amo,signoff,30.9,0,9.4,0,0,7264,e3846bd,release run on a clean clone (signoff run --release); SIGNOFF PASS; 141 of 703 DRC windows; make handoff passed
 pincoya_amo_whole_die_drc,pincoya_amo,drc,,,,,0,,3cc29bd,layout of release 1.0 (e3846bd); 190 tiles of 20 um and a second pass; 24692 markers all in the 13 known rules plus 17 inside kit cells; none beyond a stock block's
+release_1_0_rebuild,amo_slice,signoff,39.6,0,8.7,0,0,2150,fba6d50,rebuild of the release 1.0 design on an empty build; SIGNOFF PASS with the record passing; power 5.426 mW
+release_1_0_rebuild,pincoya_amo,signoff,30.9,0,9.4,0,0,7264,fba6d50,same rebuild; every figure of release 1.0 but power since the slice's own run lay in another build (27.291 + 8 x 5.426 = 70.70 mW)
+recovery_hold_trials,amo_slice,cts,,,,,,,857751c,make hold-trial on the release 1.0 database: 1427 buffers at 12 ps as released; 451 at 0 ps; 1226 at 12 ps with delay cells; 248 at 5 ps with delay cells
+recovery_hold_trials,pincoya_amo,cts,,,,,,,857751c,make hold-trial on the release 1.0 database: 5142 at 12 ps; 4127 at 0 ps; 3581 at 12 ps with delay cells; 2711 at 5 ps with delay cells
+recovery_repair_trial,pincoya_amo,cts,21.4,,,,,6505,857751c,make repair-trial TRIAL_THRESHOLD=250 on the release 1.0 database: 9170 repair buffers in place of 14365
+recovery_attempt_1a,amo_slice,signoff,48.9,0,6.5,0,0,2049,fba6d50,on fba6d50 with changes: variant before the request budget and the outline hold: delay cells and 5 ps hold margin; 5.232 mW; 10004 functional; outline 68.202 um wide
+recovery_attempt_1b,amo_slice,signoff,49.5,0,5.7,0,0,2031,fba6d50,on fba6d50 with changes: variant before the outline hold: and the 25 ps request hold budget; 5.214 mW; 9719 functional; outline 68.202 um wide
+recovery_spend_slack,amo_slice,signoff,48.6,0,6.7,0,0,2031,fba6d50,on fba6d50 with changes: 1b with slack over 30 ps spent for area and power; 5.226 mW
+recovery_small_clock_buffers,amo_slice,signoff,46.1,0,5.7,0,0,2027,fba6d50,on fba6d50 with changes: 1b with a tree of BUFx8 x6f x4f under BUFx12f; 5.283 mW
+recovery_attempt_3,amo_slice,signoff,50.4,0,5.5,0,0,1983,fba6d50,on fba6d50 with changes: 1b with the platform's small logic cells freed; 4.971 mW; 10528 functional; outline shrank to 3378 um2
+recovery_small_gates,amo_slice,signoff,35.2,0,3.4,0,0,2059,fba6d50,on fba6d50 with changes: 1b with only INVxp NAND2xp NOR2xp freed; 5.254 mW
+recovery_no_rebuild,pincoya_amo,route,46.6,0,8.1,,,7247,fba6d50,on fba6d50 with changes: delay cells and 5 ps margin without the rebuild; 23418 repair and 6332 hold buffers; block 132410 functional
+recovery_attempt_1,pincoya_amo,route,46.3,0,3.9,,,6984,fba6d50,on fba6d50 with changes: and the rebuild of buffers over 235 ps after the tree; 19546 repair and 5937 hold buffers; block 128162 functional
+recovery_attempt_2,pincoya_amo,route,47.1,0,7.9,,,6995,fba6d50,on fba6d50 with changes: and hold once on the global routes with port trees kept; 19897 repair and 5739 hold buffers; block 128305 functional; own power 23.663 mW
+recovery_attempt_3,pincoya_amo,route,35.6,0,6.0,,,6967,fba6d50,on fba6d50 with changes: 2 with the small logic cells freed at both levels; block 138691 functional; own power 23.671 mW
+recovery_signoff,amo_slice,signoff,38.9,0,5.5,0,0,2034,98baf10,whole run with the release 1.1 goals on layouts built at b613e9e; SIGNOFF OPEN on power 5.227 mW; cell area goal met
+recovery_signoff,pincoya_amo,signoff,47.8,0,5.5,0,0,7000,98baf10,whole run with the release 1.1 goals; SIGNOFF OPEN on power 68.365 mW and cell area; flat +38.8 ps setup and +0.6 ps hold; 129233 functional instances

@@ -15,17 +15,21 @@ every slice output.
 
 <img src="runs/pincoya_amo_final.png" alt="The top level, routed" width="450">
 
-Release 1.0 is commit e3846bd (run record Release 1.0). Releases are named by
-their commit, since the repository carries no tags. The commits after it add run records and the whole-die DRC's second pass, and
-change neither the design nor its flow to GDS.
+Release 1.0 is commit e3846bd (run record Release 1.0), and it is the release
+that is signed off. Releases are named by their commit, since the repository
+carries no tags. The commits after it work towards release 1.1, which takes
+power and area out of the block at the same speed, outline and function
+(section Release 1.1). Release 1.1 is not signed off.
 
-## Targets and results
+## Targets and results of release 1.0
 
 Both levels give SIGNOFF PASS in whole runs of the `signoff` command with the
 final limits, the outline goals included, at commit e1ea377: the slice on its
 layout from commit 4931c62 and the top on its layout from commit 43f28f4, both
 rebuilt unchanged from a clean clone of commit d54a0b6 (run record Rebuild from
-a clean checkout). Their figures are in `runs/signoff.csv`. "Flat" is the
+a clean checkout). Their figures are in `runs/signoff.csv` as of the release
+commit e3846bd; the file now holds the figures of the run in section Release
+1.1. "Flat" is the
 project's own flat timing and target scripts (`make flat-timing
 check-targets`) on the routed top with the routed slices, in that rebuild. The
 release runs, `signoff run --release` of both levels through `make signoff` on
@@ -86,15 +90,63 @@ No logic was added to reach a size.
 Power and IR drop are estimates, since the SRAM has no power model of its own.
 Paths through the SRAM are timed with its typical view and a derate.
 
+## Release 1.1
+
+Release 1.1 has targets of its own, on top of all of release 1.0's (design
+plan, Targets of release 1.1). The run record Power and area recovery traces
+where release 1.0's power and cells go and records the attempts. Commit
+b613e9e holds hold repair at a 5 ps margin with the kit's delay cells, a 25 ps
+hold budget on the slice's request inputs from what the top delivers, the
+top's placement buffers with over 235 ps of setup slack rebuilt after the
+clock tree, hold repaired once on the global routes, and the slice held at its
+released outline. Its figures come from whole runs with `--record` on a clean
+clone: the layouts of commit b613e9e, judged at commit 98baf10, which only
+drops the pending row of the slice's met area (run record Power and area
+recovery, section Sign-off of the recovery). Both levels give SIGNOFF OPEN,
+open only on the goals below.
+
+| Figure | Release 1.1 target | Release 1.0 (commit e3846bd) | Commit 98baf10 | State |
+|---|---|---|---|---|
+| Block power on the workload | at most 65.0 mW | 70.70 mW | 68.37 mW | open |
+| Slice power on the workload | at most 5.00 mW | 5.426 mW | 5.227 mW | open |
+| Functional placed instances of the block | at most 125,000 | 142,316 | 129,233 | open |
+| Slice cell area | at most 2,040 um2 | 2,149.8 um2 | 2,034.1 um2 | met |
+| Top cell area | at most 6,900 um2 | 7,263.6 um2 | 7,000.4 um2 | open |
+| Setup at SS | at least +25 ps at each level | +30.9 top, +39.6 slice, +30.8 flat | +47.8 top, +38.9 slice, +38.8 flat | held |
+| Hold at FF, 8 ps uncertainty | not negative | +9.4 top, +8.7 slice, +8.7 flat | +5.5 top, +5.5 slice, +0.6 flat | held |
+| Static IR drop at 1.25 times peak | at most 3% | VDD 2.02%, VDD_SW 1.91% | VDD 1.89%, VDD_SW 1.83% | held |
+| SLVT share | under 25% | 2.3% of the block | 3.1% of the block | held |
+| Outline | as released | slice 68.148 x 51.3 um, top 361.8 x 180.9 um | the same | held |
+| Project's scripts on the final netlists | pass | all | flat timing 96 of 96, targets 33 of 33, floorplan, isolation 37 of 37, scan 19 of 19, reset 12 of 12, power cut 38 of 38 | held |
+
+The SRAM counts at its Liberty power plus the locked 2.5 mW in every run, so
+its part of the block's power (5.53 mW) does not move. What limits the open
+targets:
+
+- Block power. The top's own cells and the SRAM's Liberty power come to 24.05
+  mW, 38% of it in repair buffers, mostly the switching of the wires that they
+  drive, and the eight slices to 41.82 mW. Freeing the platform's small logic cells (attempt
+  3) brought the slice to 4.971 mW and the block to 65.9 mW, but cost 6,472
+  instances and moved the slice's outline.
+- Slice power. Registers and their clock take 3.1 mW of it in a pipeline that
+  the workload fills every cycle. Only the small logic cells met the target.
+- Instances and top area. The placement's timing-driven buffering and the
+  repairs on the global routes put back most of the rebuilt buffer trees, and
+  the port registers' late clock leaves about 1,300 ends of the router and
+  load-store inputs to pad.
+
 ## What is closed and what is open
 
 Closed:
 
-- Both levels give SIGNOFF PASS in whole sign-off runs with the final limits
-  (every check, DRC and LVS included), and the project's own scripts pass on
-  the routed netlists: flat timing (96 of 96), the targets (33 of 33), the top's
-  floorplan check, isolation, scan shift, reset from unknown and the four-state
-  power cut.
+- Release 1.0: both levels give SIGNOFF PASS in whole sign-off runs with the
+  final limits (every check, DRC and LVS included), and the project's own
+  scripts pass on the routed netlists: flat timing (96 of 96), the targets (33
+  of 33), the top's floorplan check, isolation, scan shift, reset from unknown
+  and the four-state power cut.
+- The causes of release 1.0's power and cells: power by group at each level,
+  the hold buffers traced to their causes, the repair buffers of the top and
+  the inverters behind its flip-flops (run record Power and area recovery).
 - The findings of the review before hand-off, H1 to H5 in the design review
   record: the placed top is held to its floorplan targets in CI, the whole die
   of the top has been through the DRC deck, the power cut's storage count is
@@ -123,8 +175,10 @@ Closed:
 
 Open:
 
-- Nothing of the statement's targets: `signoff/pending` is empty, and the bench
-  has no miss to list.
+- Nothing of the statement's targets, and the bench has no miss to list.
+- Release 1.1: the block power, the slice power, the functional instances and the top cell area stand in `signoff/pending` with their best
+  figures (section Release 1.1), after the attempts of the run record Power and
+  area recovery. The release runs of 1.1 have not been made.
 
 ## Hand-off views
 
@@ -151,11 +205,15 @@ ASAP7 platform, Verilator, Yosys, KLayout and, for `make model`, Debian's
 | `make model` | Runs the two protocol models (outside CI) |
 | `make signoff-slice` | The slice from RTL to GDS and views, then its whole sign-off |
 | `make top-signoff` | The top from RTL to GDS, then its whole sign-off |
-| `make signoff` | Both levels from RTL to GDS with their whole sign-off, then flat timing, the targets, the top's floorplan check, isolation, scan shift, reset from unknown and the power cut on the final netlists; `SIGNOFF_FLAGS=--release` runs the release bars |
+| `make signoff` | Both levels from RTL to GDS with their whole sign-off, then flat timing, the targets, the top's floorplan check, isolation, scan shift, reset from unknown, the power cut and the instance count on the final netlists; `SIGNOFF_FLAGS=--release` runs the release bars |
 | `make handoff` | The hand-off views into `build/handoff/`, each read back |
 | `make top-drc-full` | The platform's KLayout deck over the whole GDS of the top (outside CI), in tiles, then `make top-drc-judge` |
 | `make top-drc-judge` | The whole-die DRC's second pass and summary, on the tiles' reports as they stand |
 | `make final-paths` | The worst paths of each level by class, after `make signoff` |
+| `make power-groups` | Each level's power on the workload by group, after its whole sign-off |
+| `make check-instances` | The block's functional placed instances against the release 1.1 target (last step of `make signoff`) |
+| `make hold-trial`, `make repair-trial` | Hold repair, or the rebuild of the repair buffers, tried again on a build's database after the clock tree (`TRIAL_LEVEL`, `TRIAL_MARGIN`, `TRIAL_DELAY_CELLS`, `TRIAL_THRESHOLD`, `TRIAL_BUILD`) |
+| `make slice-inputs` | The earliest data at each slice input against that slice's mean clock, in the flat view at FF |
 
 Build outputs go to `build/`, which should be a link to a folder outside the
 checkout.
