@@ -10,10 +10,14 @@ and records the attempts that followed against the targets of release 1.1
 
 The release 1.0 figures below come from a rebuild of commit fba6d50, whose
 design and flow to GDS equal release 1.0 (commit e3846bd), from an empty
-``build/``: ``make signoff-slice`` and ``make top-signoff``. Both levels gave
-SIGNOFF PASS with the record check passing, so every figure of
-``runs/signoff.csv`` came out again. The trials and attempts ran on copies of
-that build, each in a build folder of its own.
+``build/``: ``make signoff-slice`` and ``make top-signoff``. The slice gave
+SIGNOFF PASS with the record check passing. The top, built and judged in a
+second build folder that held the slice's layout and views but not the
+slice's own sign-off run, gave every figure of ``runs/signoff.csv`` but power:
+27.291 mW without the slices, which with their 8 x 5.426 mW is the recorded
+70.70 mW. For that reason alone it failed the levels and record checks. The
+trials and attempts ran on copies of these builds, each in a build folder of
+its own.
 
 Power by group
 --------------
@@ -21,7 +25,8 @@ Power by group
 Sign-off writes the power of each instance on the workload to
 ``power/instances.tsv``. ``make power-groups`` sorts it into the groups of the
 instance count (``flow/reports/power_groups.py``), and takes the registers'
-clock pins apart by timing each register again with its data pins held still
+clock pins apart by computing each register's power again with its data pins
+held still
 (``flow/reports/register_clock_power.tcl``, on sign-off's layout, TT
 parasitics and activity). The top's table holds its own cells and the SRAM at
 its Liberty power. Sign-off adds the eight slices at slice 0's power (8 x
@@ -66,8 +71,8 @@ forwarding registers (720 stage and 192 history flip-flops among them) run on
 the free clock, and slice 0 of the workload takes one operation each cycle, so
 clock gating saves nothing there. Hold buffers draw 2.5% of it. The top's own
 power is led by the repair buffers (37%), of which the 13,920 ``rebuffer``
-instances draw 6.06 mW, 4.08 mW of it the switching of the long spine nets
-that they drive. Leakage is under 1% at TT.
+instances draw 6.06 mW, 4.08 mW of it the switching of the nets that they
+drive. Leakage is under 1% at TT.
 
 Hold buffers
 ------------
@@ -130,10 +135,16 @@ the global-route step 2,418.
      - 74
    * - Top
      - registers
-     - registers
-     - 10
+     - SRAM inputs
+     - 9
      - 8
      - 126
+   * - Top
+     - registers
+     - registers
+     - 1
+     - 0
+     - 0
    * - Top
      - bank inputs
      - slice bank pins
@@ -160,6 +171,52 @@ the global-route step 2,418.
      - 248 (15.7 um2)
      - 2,711 (198.1 um2)
 
+Each buffer of a repair tried again is charged to the kind of the worst path
+through it (``make hold-trial``, ``buffers.tsv``):
+
+.. list-table:: Buffers of the clock-tree step's repair at 12 ps, by path
+   :header-rows: 1
+
+   * - Level
+     - Path
+     - Buffers
+     - Median hold slack through them (ps)
+   * - Slice
+     - flip-flop to next scan input
+     - 1,104
+     - 22.8
+   * - Slice
+     - request input to register
+     - 308
+     - 15.0
+   * - Slice
+     - bank, test and reply inputs
+     - 15
+     - 
+   * - Top
+     - router input to register
+     - 2,689
+     - 22.9
+   * - Top
+     - flip-flop to next scan input
+     - 1,698
+     - 21.6
+   * - Top
+     - load-store input to register
+     - 720
+     - 13.9
+   * - Top
+     - register to SRAM, bank input to slice
+     - 35
+     - 
+
+Scaled to the whole release 1.0 layout (1,692 a slice and 7,443 at the top,
+the global-route step's buffers sorted alike), the scan hops account for about
+1,300 a slice and 2,500 at the top, 12,900 of the block's 20,979; the ports'
+0 ps hold budgets against late capture clocks for about 370 a slice (requests)
+and 4,900 at the top (router and load-store), 7,900 in all; and the SRAM and
+bank inputs for the rest.
+
 The causes, with the buffers that each accounts for:
 
 - The repair's 12 ps margin on the placement's wire estimate. Ends that meet
@@ -185,8 +242,8 @@ The causes, with the buffers that each accounts for:
   inputs have the locked hold budget of 0 ps from the mean clock arrival, and
   their capture registers in the west strip see the clock up to 37 ps after
   that mean at FF (``u_ingress0.spare_data[16]``: 276.6 ps against 240.0). That
-  takes 1,148 ends under zero and about 2,900 of the top's 5,025
-  clock-tree-step buffers. The top's registers spread over 70 ps at FF (run
+  leaves 1,148 ends under zero, and 3,409 of the 5,142 buffers of the
+  clock-tree step's repair tried again (2,689 router, 720 load-store). The top's registers spread over 70 ps at FF (run
   record Worst paths of the final route, clock figures of the final route).
 - The choice of buffer. Release 1.0 bars the kit's delay cells HB1xp67 to
   HB4xp67 with the other small cells of the platform's list, so hold repair
@@ -194,6 +251,8 @@ The causes, with the buffers that each accounts for:
   0.102 um2: 32% of the hold area at 12 ps and 43% at 5 ps.
 - Scan hops between flip-flops under different clock gates need no buffer at
   a margin of 0 ps but 35 at the top and one in the slice.
+- The SRAM's inputs: 9 ends from the top's registers, 8 under zero, with 24
+  buffers.
 - The repair pads past its margin. After a repair at 5 ps, the worst path
   through each new buffer has a median hold slack of 20.9 ps at the top
   (``u_ingress0.spare_data[16]`` took two HB3xp67, 63 ps, for a need of 51).
