@@ -812,10 +812,11 @@ eight slices, and the SRAM is counted in its total only. The rest are taps (11,6
 cells (232,455). The planned size of the block is therefore about 154,000 placed
 instances without fill and decap, 20% under the statement's 193,000. Each slice
 places half its estimate, because the itemized logic is that size (review item
-R13). The top places three times its estimate, because the repair rebuffers the
-spine's long nets (13,920 buffers), hold repair adds 7,443 buffers, and the 8,856
-flip-flops of the port registers and the 1,488 clamps alone come to more than
-half of the 17,000. With fill and decap cells, the block holds 386,427
+R13). The top places three times its estimate, because the timing-driven
+placement buffers the fanout of its registers (13,920 buffers, mostly in short
+trees, run record Power and area recovery), hold repair adds 7,443 buffers,
+and the 8,856 flip-flops of the port registers and the 1,488 clamps alone come
+to more than half of the 17,000. With fill and decap cells, the block holds 386,427
 instances, twice the statement's figure.
 
 Targets of release 1.1

@@ -29,9 +29,9 @@ layout from commit 4931c62 and the top on its layout from commit 43f28f4, both
 rebuilt unchanged from a clean clone of commit d54a0b6 (run record Rebuild from
 a clean checkout). Their figures are in `runs/signoff.csv` as of the release
 commit e3846bd; the file now holds the figures of the run in section Release
-1.1. "Flat" is the
-project's own flat timing and target scripts (`make flat-timing
-check-targets`) on the routed top with the routed slices, in that rebuild. The
+1.1. "Flat" is the project's own flat timing and target scripts (`make
+flat-timing check-targets`) on the routed top with the routed slices, in that
+rebuild. The
 release runs, `signoff run --release` of both levels through `make signoff` on
 a clean clone of the release commit e3846bd, gave every figure again (run
 record Release 1.0).
@@ -176,9 +176,14 @@ Closed:
 Open:
 
 - Nothing of the statement's targets, and the bench has no miss to list.
-- Release 1.1: the block power, the slice power, the functional instances and the top cell area stand in `signoff/pending` with their best
-  figures (section Release 1.1), after the attempts of the run record Power and
-  area recovery. The release runs of 1.1 have not been made.
+- Release 1.1: the block power, the slice power, the functional instances and
+  the top cell area stand in `signoff/pending` with their best figures (section
+  Release 1.1), after the attempts of the run record Power and area recovery.
+  The release runs of 1.1 have not been made, and the hand-off views and
+  integration notes describe release 1.0.
+- The recovery run's flat hold at FF is +0.6 ps, on the bank read data into
+  the slices, against +8.7 ps in release 1.0. It meets the limit with little
+  to spare.
 
 ## Hand-off views
 
