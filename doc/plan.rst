@@ -119,8 +119,9 @@ result in place of the bank data.
 The result of the operation issued at ``t-1`` is registered at edge ``t+3``, so the
 critical forward runs from the result register to the next operation's ALU input
 in one cycle, and back-to-back operations on one word never stall. The four older
-results are kept in a short history with their word addresses. Issue stalls only
-when no reply slot is free.
+results are kept in a short history with their word addresses (since release
+1.1 the result register and a ring of three entries, one of which each edge
+writes). Issue stalls only when no reply slot is free.
 
 The ALU covers the operations of the interface specification (Operations). Signed
 and unsigned minimum and maximum share one 64-bit magnitude comparator, with both
@@ -666,6 +667,22 @@ reports the utilization that it gives.
 
 A later change to the RTL needs its reason from a report, a review or a failing
 test, and the same review as the plan.
+
+Changes after the freeze, for release 1.1 (run record Power and area recovery,
+Switching of the free-running registers):
+
+- The slice's forwarding history is a ring of three entries behind one clock
+  gate each, written in turn, in place of a shift register of three that
+  clocked all 192 flip-flops at every edge. The capture's select by age is
+  turned into a select by entry one edge ahead, so the capture's AND-OR stays
+  as it was.
+- Only a compare-swap reads its swap value (``operand_b``), so each copy of it
+  on the way to the ALU is clocked only with a compare-swap: in the router
+  ingress's head and spare entries, in the dispatch registers, and in the
+  slice's four pipeline stages. For other operations these registers, the
+  eastbound buses and the slices' request inputs hold still.
+
+The bench, equivalence and mutants ran on the changed RTL as on the rest.
 
 Budgets
 -------

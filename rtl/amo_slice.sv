@@ -68,7 +68,6 @@ module amo_slice #(
     logic                 op_max;
     logic                 op_signed;
     logic [63:0]          operand_a;
-    logic [63:0]          operand_b;
   } operation_t;
 
   // request queue
@@ -100,8 +99,12 @@ module amo_slice #(
   logic [4:1]              stage_valid;
   logic [4:1]              stage_live;
   operation_t              stage [1:4];
+  logic [4:1]              stage_swap_enable;
+  logic [63:0]             stage_operand_b [1:4];
   logic [3:1]              forward_previous;
-  logic [4:0]              capture_select [1:3];
+  logic [4:0]              capture_select [1:2];
+  logic [1:0]              capture_near;
+  logic [2:0]              history_select;
   logic [63:0]             captured_old;
 
   // ALU and result
@@ -112,7 +115,10 @@ module amo_slice #(
   logic [63:0]             forward_value;
   logic [15:0]             result_word;
   logic                    result_live;
-  logic [63:0]             history [1:3];
+  logic [1:0]              history_pointer;
+  logic [1:0]              history_previous;
+  logic [1:0]              history_following;
+  logic [63:0]             history [3];
   logic [63:0]             reply_value;
   logic [REPLY_BITS-1:0]   reply_in;
   logic [REPLY_BITS-1:0]   reply_head;
@@ -151,7 +157,6 @@ module amo_slice #(
     issue_operation.slot = reserve_slot;
     issue_operation.word = head_word;
     issue_operation.operand_a = head_operand_a;
-    issue_operation.operand_b = head_operand_b;
     if (misaligned)
       issue_operation.status = STATUS_MISALIGNED;
     else if (bad_opcode)
@@ -213,21 +218,87 @@ module amo_slice #(
     forward_previous <= {forward_previous[2:1], issue_forward_previous};
     capture_select[1] <= issue_capture_select;
     capture_select[2] <= capture_select[1];
-    capture_select[3] <= capture_select[2];
+  end
+
+  // Only a compare-swap reads its swap value, so each stage's copy of it is
+  // clocked only behind a compare-swap, and it holds still for the others.
+  assign stage_swap_enable[1] = issue & issue_operation.op_cas;
+  assign stage_swap_enable[2] = stage_valid[1] & stage[1].op_cas;
+  assign stage_swap_enable[3] = stage_valid[2] & stage[2].op_cas;
+  assign stage_swap_enable[4] = stage_valid[3] & stage[3].op_cas;
+
+  for (genvar n = 1; n <= 4; n++) begin : g_swap_value
+    logic swap_clk;
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(stage_swap_enable[n]),
+      .test_enable(scan_en),
+      .gated_clk(swap_clk)
+    );
+
+    if (n == 1) begin : g_first
+      always_ff @(posedge swap_clk)
+        stage_operand_b[1] <= head_operand_b;
+    end else begin : g_next
+      always_ff @(posedge swap_clk)
+        stage_operand_b[n] <= stage_operand_b[n-1];
+    end
   end
 
   // bank read leaves at issue
   assign bk_rd_en = stage_live[1];
   assign bk_rd_addr = stage[1].word;
 
+  // The three results before the latest stand in a ring of three entries,
+  // and each edge writes only one of them, where a shift register would clock
+  // all three. The pointer names the entry that the next edge writes. Between
+  // two edges the entry behind the pointer holds the result register's value
+  // of one cycle before, the entry behind that the value of two cycles
+  // before, and the pointer's own entry that of three.
+  assign history_previous = (history_pointer == 2'd0) ? 2'd2 : history_pointer - 2'd1;
+  assign history_following = (history_pointer == 2'd2) ? 2'd0 : history_pointer + 2'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      history_pointer <= 2'd0;
+    else
+      history_pointer <= history_following;
+  end
+
+  for (genvar i = 0; i < 3; i++) begin : g_history
+    logic history_clk;
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(history_pointer == 2'(i)),
+      .test_enable(scan_en),
+      .gated_clk(history_clk)
+    );
+
+    always_ff @(posedge history_clk)
+      history[i] <= result_value;
+  end
+
+  // The capture's select by age becomes a select by entry one edge ahead,
+  // from the pointer that the entries will have then.
+  always_ff @(posedge clk) begin
+    capture_near <= capture_select[2][1:0];
+    for (int i = 0; i < 3; i++) begin
+      history_select[i] <= (capture_select[2][2] && history_pointer == 2'(i))
+                         | (capture_select[2][3] && history_previous == 2'(i))
+                         | (capture_select[2][4] && history_following == 2'(i));
+    end
+  end
+
   // The bank data edge also takes any older result still inside the bank's
   // window. The capture is zero when the previous operation is the source.
   always_ff @(posedge clk) begin
-    captured_old <= ({64{capture_select[3][0]}} & bk_rd_data)
-                  | ({64{capture_select[3][1]}} & result_value)
-                  | ({64{capture_select[3][2]}} & history[1])
-                  | ({64{capture_select[3][3]}} & history[2])
-                  | ({64{capture_select[3][4]}} & history[3]);
+    captured_old <= ({64{capture_near[0]}} & bk_rd_data)
+                  | ({64{capture_near[1]}} & result_value)
+                  | ({64{history_select[0]}} & history[0])
+                  | ({64{history_select[1]}} & history[1])
+                  | ({64{history_select[2]}} & history[2]);
   end
 
   // Both terms are masked a cycle ahead, so the one-cycle forward from the
@@ -238,7 +309,7 @@ module amo_slice #(
   amo_alu u_alu (
     .old_value(old_value),
     .operand_a(stage[4].operand_a),
-    .operand_b(stage[4].operand_b),
+    .operand_b(stage_operand_b[4]),
     .op_keep(stage[4].op_keep),
     .op_take_a(stage[4].op_take_a),
     .op_add(stage[4].op_add),
@@ -265,14 +336,11 @@ module amo_slice #(
     end
   end
 
-  // results of the last four operations
+  // result of the latest operation
   always_ff @(posedge clk) begin
     result_value <= new_value;
     forward_value <= {64{forward_previous[3]}} & new_value;
     result_word <= stage[4].word;
-    history[1] <= result_value;
-    history[2] <= history[1];
-    history[3] <= history[2];
   end
 
   assign bk_wr_addr = result_word;

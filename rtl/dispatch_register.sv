@@ -29,8 +29,11 @@ module dispatch_register (
 
   logic         granted;
   logic [1:0]   port;
-  logic [166:0] selected;
+  logic [102:0] selected;
   logic         payload_clk;
+  logic         swap_granted;
+  logic [63:0]  selected_operand_b;
+  logic         swap_clk;
 
   assign granted = |grant;
   assign port = {grant[3] | grant[2], grant[3] | grant[1]};
@@ -39,7 +42,18 @@ module dispatch_register (
   always_comb begin
     selected = '0;
     for (int p = 0; p < 4; p++) begin
-      selected = selected | ({port_seq[p], port_word[p], port_byte[p], port_opcode[p], port_tag[p], port_operand_a[p], port_operand_b[p]} & {167{grant[p]}});
+      selected = selected | ({port_seq[p], port_word[p], port_byte[p], port_opcode[p], port_tag[p], port_operand_a[p]} & {103{grant[p]}});
+    end
+  end
+
+  // Only a compare-swap reads its swap value, which is clocked in only with
+  // one.
+  always_comb begin
+    swap_granted = 1'b0;
+    selected_operand_b = '0;
+    for (int p = 0; p < 4; p++) begin
+      swap_granted = swap_granted | (grant[p] & (port_opcode[p] == amo_pkg::OP_CAS));
+      selected_operand_b = selected_operand_b | (port_operand_b[p] & {64{grant[p]}});
     end
   end
 
@@ -60,7 +74,18 @@ module dispatch_register (
 
   always_ff @(posedge payload_clk) begin
     req_port <= port;
-    {req_seq, req_word, req_byte, req_opcode, req_tag, req_operand_a, req_operand_b} <= selected;
+    {req_seq, req_word, req_byte, req_opcode, req_tag, req_operand_a} <= selected;
+  end
+
+  clock_gate u_swap_clock_gate (
+    .clk(clk),
+    .enable(swap_granted),
+    .test_enable(scan_en),
+    .gated_clk(swap_clk)
+  );
+
+  always_ff @(posedge swap_clk) begin
+    req_operand_b <= selected_operand_b;
   end
 
 endmodule

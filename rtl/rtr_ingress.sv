@@ -34,7 +34,6 @@ module rtr_ingress (
     logic [3:0]  opcode;
     logic [10:0] tag;
     logic [63:0] operand_a;
-    logic [63:0] operand_b;
   } request_t;
 
   request_t         request_in;
@@ -54,8 +53,14 @@ module rtr_ingress (
   logic             ready_next;
   logic             head_clk;
   logic             spare_clk;
+  logic             request_swaps;
+  logic             head_swap_load;
+  logic             spare_swap_load;
+  logic             head_swap_clk;
+  logic             spare_swap_clk;
+  logic [63:0]      spare_operand_b;
 
-  assign request_in = {req_offset[21:6], req_offset[2:0], req_opcode, req_tag, req_operand_a, req_operand_b};
+  assign request_in = {req_offset[21:6], req_offset[2:0], req_opcode, req_tag, req_operand_a};
   assign accept = req_valid & req_ready;
 
   // head and spare entry control
@@ -120,11 +125,39 @@ module rtr_ingress (
     spare_bank <= req_offset[5:3];
   end
 
+  // Only a compare-swap reads its swap value, so each entry takes that value
+  // in only with one, and the buses toward the slices hold still for the
+  // other operations.
+  assign request_swaps = req_opcode == amo_pkg::OP_CAS;
+  assign head_swap_load = head_load & (spare_valid ? spare_data.opcode == amo_pkg::OP_CAS : request_swaps);
+  assign spare_swap_load = spare_load & request_swaps;
+
+  clock_gate u_head_swap_clock_gate (
+    .clk(clk),
+    .enable(head_swap_load),
+    .test_enable(scan_en),
+    .gated_clk(head_swap_clk)
+  );
+
+  clock_gate u_spare_swap_clock_gate (
+    .clk(clk),
+    .enable(spare_swap_load),
+    .test_enable(scan_en),
+    .gated_clk(spare_swap_clk)
+  );
+
+  always_ff @(posedge head_swap_clk) begin
+    head_operand_b <= spare_valid ? spare_operand_b : req_operand_b;
+  end
+
+  always_ff @(posedge spare_swap_clk) begin
+    spare_operand_b <= req_operand_b;
+  end
+
   assign head_word = head_data.word;
   assign head_byte = head_data.byte_offset;
   assign head_opcode = head_data.opcode;
   assign head_tag = head_data.tag;
   assign head_operand_a = head_data.operand_a;
-  assign head_operand_b = head_data.operand_b;
 
 endmodule
