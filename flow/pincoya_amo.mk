@@ -137,7 +137,7 @@ $(TOP_BUILD)/groute_summary.txt: $(TOP_BUILD)/groute.inputs
 
 # clock tree, then repair against the tree's own arrivals
 $(TOP_BUILD)/cts.inputs: $(TOP_BUILD)/placed.def FORCE
-	$(call stamp,$@,$< $(TOP_CTS_HOOKS) $(TOP_FLOW_SDC) $(TOP_LAYOUT_SDC) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) tools/tools.mk tools/top_flow.mk,)
+	$(call stamp,$@,$< $(TOP_CTS_HOOKS) $(TOP_FLOW_SDC) $(TOP_LAYOUT_SDC) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) tools/tools.mk tools/top_flow.mk tools/top_settings.tcl,)
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.inputs
 	$(call restore_top_stage,placed,3_place)

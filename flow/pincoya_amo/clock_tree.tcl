@@ -1,3 +1,9 @@
+# settings that name the layout tool's own commands, from the tool layer; the
+# database keeps them for the later stages
+if {[info exists ::env(TOP_TOOL_SETTINGS)]} {
+  source $::env(TOP_TOOL_SETTINGS)
+}
+
 # The tree runs on M5 and M6 once routed, so its wires are estimated with M5's
 # resistance (19 ohm/um) in place of the platform's 51 ohm/um.
 set_wire_rc -clock -layer M5

@@ -15,7 +15,7 @@ RULES = [
     ("hold buffers", "hold repair", r"^(BUF|HB)", r"^hold\d+$"),
     ("clock tree", "tree buffers", r"^BUF", r"^clkbuf_"),
     ("clock tree", "clock gates", r"^ICG", None),
-    ("repair buffers and inverters", "timing and slew repair", r"^(BUF|INV|HB)", r"^(rebuffer|load_slew|max_length|split|wire)\d+$"),
+    ("repair buffers and inverters", "timing and slew repair", r"^(BUF|INV|CKINV|HB)", r"^(rebuffer|load_slew|max_length|split|wire)\d+$"),
     ("repair buffers and inverters", "port buffers of the repair", r"^(BUF|HB)", r"^(input|output)\d+$"),
     ("repair buffers and inverters", "port buffers of the flow script", r"^(BUF|HB)", r"^port_buffer_"),
     ("repair buffers and inverters", "scan enable tree", r"^(BUF|HB)", r"^scan_en_buffer_"),
