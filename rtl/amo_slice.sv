@@ -100,7 +100,7 @@ module amo_slice #(
   logic [4:1]              stage_live;
   operation_t              stage [1:4];
   logic [4:1]              stage_swap_enable;
-  logic [63:0]             stage_operand_b [1:4];
+  logic [4:1][63:0]        stage_operand_b;
   logic [3:1]              forward_previous;
   logic [4:0]              capture_select [1:2];
   logic [1:0]              capture_near;
@@ -118,7 +118,7 @@ module amo_slice #(
   logic [1:0]              history_pointer;
   logic [1:0]              history_previous;
   logic [1:0]              history_following;
-  logic [63:0]             history [3];
+  logic [2:0][63:0]        history;
   logic [63:0]             reply_value;
   logic [REPLY_BITS-1:0]   reply_in;
   logic [REPLY_BITS-1:0]   reply_head;
