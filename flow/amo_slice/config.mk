@@ -17,9 +17,10 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 export HOLD_SLACK_MARGIN = 5
 # The flat timing reads the slice on the flow's own extraction, and its paths
-# through the ALU set the block's worst setup, so the repairs keep 30 ps in
-# hand here to leave the flat timing its +25 ps.
-export SETUP_SLACK_MARGIN = 30
+# through the ALU can set the block's worst setup, so the repairs keep 15 ps
+# in hand here to leave the flat timing its +25 ps. A margin of 30 ps cost
+# about 10 um2 of upsizing and buffers, against the slice's cell area goal.
+export SETUP_SLACK_MARGIN = 15
 
 # floorplan
 export PRE_FLOORPLAN_TCL = $(SLICE_FLOW_DIR)/dont_use.tcl
