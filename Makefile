@@ -101,9 +101,13 @@ picture-slice: $(SLICE_BUILD)/final.png
 # the whole sign-off of the routed slice
 # SIGNOFF_FLAGS=--record writes its figures to runs/signoff.csv, and
 # SIGNOFF_FLAGS=--release runs the release bars; both levels take them.
+# SIGNOFF_JOBS is the number of sign-off's jobs at each level; the top's run
+# of release 1.1 used about 8 GB of memory in all at 4 jobs.
 SIGNOFF_FLAGS =
+SIGNOFF_JOBS = 4
+export SIGNOFF_JOBS
 signoff-slice: $(SLICE_BUILD)/final.def $(SLICE_BUILD)/final.gds $(SLICE_BUILD)/views/$(SLICE_TOP).lef
-	signoff run -j $(SLICE_THREADS) $(SIGNOFF_FLAGS) signoff/amo_slice.toml --out build/signoff/amo_slice
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/amo_slice.toml --out build/signoff/amo_slice
 
 ci-flow: place-slice equivalence-slice check-floorplan-slice early-slice
 

@@ -35,6 +35,7 @@ TOP_ROUTE_HOOKS = $(addprefix $(TOP_FLOW)/,config.mk route_report.tcl clock_repo
 TOP_FINAL_HOOKS = $(addprefix $(TOP_FLOW)/,config.mk layer_rc.tcl final_report.tcl clock_report.tcl) \
   flow/amo_slice/summary.tcl
 TOP_THREADS = 8
+SIGNOFF_JOBS ?= 4
 
 # The slice is a black box here, so its own source stays out of the list.
 TOP_RTL := $(filter-out rtl/amo_slice.sv,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || echo rtl/amo_pkg.sv $(filter-out rtl/amo_pkg.sv,$(wildcard rtl/*.sv))))
@@ -184,7 +185,7 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.inputs
 
 # the whole sign-off of the routed top; the slice's own run must have passed
 signoff-top: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds
-	signoff run -j 4 $(SIGNOFF_FLAGS) signoff/$(TOP).toml --out build/signoff/$(TOP)
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/$(TOP).toml --out build/signoff/$(TOP)
 
 # picture of the placed top
 # It is drawn at 0.25 um a pixel, the coarsest at which standard cells still
