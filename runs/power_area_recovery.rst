@@ -588,13 +588,357 @@ figures. Against attempt 2 (67.9 mW with a slice one site wider), holding the
 outline left the slice at 5.227 mW and the top's own power 0.39 mW higher,
 most of it in its clock tree (3.339 against 3.116 mW) and repair buffers.
 
+A fourth attempt
+----------------
+
+The recovery run left the slice's power in its free-running registers and the
+top's cells in repair buffers that the global-route step put back. Its own
+reports show the cause of each.
+
+Switching of the free-running registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice's sign-off run writes each instance's power on the workload
+(``power/instances.tsv`` of the recovery run). Summed by register:
+
+.. list-table:: Slice flip-flops on the workload, recovery run
+   :header-rows: 1
+
+   * - Registers
+     - Flip-flops
+     - Power (mW)
+     - Each (uW)
+   * - Pipeline stages 1 to 4, free clock
+     - 720
+     - 1.286
+     - 1.79
+   * - Forwarding history, free clock
+     - 192
+     - 0.407
+     - 2.12
+   * - Result, capture and forward registers, free clock
+     - 192
+     - 0.364
+     - 1.90
+   * - Request queue, an entry's clock gate each
+     - 683
+     - 0.332
+     - 0.49
+   * - Reply buffer, a slot's clock gate each
+     - 2,160
+     - 0.651
+     - 0.30
+
+The stages' control bits, whose data seldom change, draw 1.58 uW a flip-flop,
+so about 1.5 uW of every free-running flip-flop is its clock pin. Two groups
+are clocked without need:
+
+- The history of the three results before the latest is a shift register, so
+  each edge clocks all 192 flip-flops to move two values that are already
+  held.
+- The swap value. The workload's ports send adds and compare-swaps half and
+  half, each with a random second operand (``operand_b``), which only a
+  compare-swap reads (the ALU's ``select_b``). Its copies in the four stages
+  (256 flip-flops at 1.8 uW) load it at every edge, and the top carries it
+  from the router ingress's entries over the eastbound buses, the spine's
+  longest wires, to the eight dispatch registers.
+
+Commit 816744e writes the history as a ring of three entries behind a clock
+gate each, one written at each edge, and turns the capture's select by age
+into a select by entry one edge ahead, so the AND-OR in front of the capture
+register keeps its form. It clocks each copy of the swap value only with a
+compare-swap: the ingress's head and spare entries, the dispatch registers
+and the slice's four stages. Commit 8d14f24 declares the ring and the stage
+copies as packed arrays, after sign-off's comparison of the RTL with the
+netlist had read the unpacked ones, written from generate blocks on clocks of
+their own, as memories that it could not map (the slice's whole run at commit
+ad3565b failed its check rtl for that alone). The bench's runs, coverage,
+mutants and the slice's equivalence proof passed on the change (see Not
+checked for the mutants that survive). On the slice's layout the workload
+power fell from 5.227 to 4.531 mW, and the top's own cells with the SRAM's
+Liberty power from 24.048 to 21.349 mW.
+
+Crosstalk buffers of the top's repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The recovery run's global-route step (``5_1_grt.log`` of the top) found 4,085
+nets into or over the slices that its repair took to need sharper edges, and
+put 4,105 buffers on 3,992 of them; the clock-tree step found 172 more. These
+are the layout tool's cures against crosstalk from switching neighbours on
+the M7 wires over the slices. No limit of the specification asks for them,
+and sign-off times the layout on its extraction without coupling. They are
+the buffers that put the rebuilt trees back in attempt 2. Commit ad8bc63 turns
+these cures off at the top from the clock tree on (``tools/top_settings.tcl``).
+On the recovery layouts alone that took the top's repair buffers and inverters
+from 20,549 to 10,609 and the block's functional instances from 129,233 to
+118,497, with setup at +49.9 ps in the flow; one router input then missed hold
+by 4.8 ps on the final extraction. Crosstalk itself is not analysed by
+sign-off or by the project (see Not checked).
+
+The slice's setup margin
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the new RTL the slice's flow closed at +19.9 ps, its own sign-off at
++30.3 ps, and the flat timing, which reads the slice on the flow's
+extraction, at +20.0 ps, under the +25 ps that release 1.1 keeps. The worst
+path runs from the forward register through the adder. With the repairs
+keeping 30 ps in hand (commit ad3565b) the slice's flow closed at +45.4 ps for
+1 um2 more, and the flat timing at +45.4 ps setup and +5.5 ps hold. On the
+packed arrays of commit 8d14f24 the same margin cost 159 buffers and 210
+upsized cells at the clock-tree step, and the slice's whole sign-off run
+failed its cell area goal with 2,044 um2 (setup +50.0 ps, power 4.687 mW).
+Three layouts of that netlist then measured, by sign-off's placement check:
+
+.. list-table:: Slice margins on the netlist of 8d14f24
+   :header-rows: 1
+
+   * - Setup margin, hold margin
+     - Flow setup, hold (ps)
+     - Cell area (um2)
+   * - 30 ps, 5 ps
+     - +43.3, +4.4
+     - 2,044 (whole run)
+   * - 30 ps, 3 ps
+     - +45.8, +5.6
+     - 2,038.7
+   * - 15 ps, 5 ps
+     - +32.3, +6.1
+     - 2,034.1
+   * - 15 ps, 3 ps
+     - +31.6, +3.4
+     - 2,023.8
+
+Commit edf97a3 keeps 15 ps, which leaves the hold margin as it was.
+
+.. list-table:: Attempt 4 against the recovery run
+   :header-rows: 1
+
+   * - Run
+     - Slice power
+     - Slice cell area
+     - Top's own power and the SRAM's Liberty power
+     - Top cell area
+     - Functional instances
+     - Flat setup and hold
+   * - Recovery run (98baf10)
+     - 5.227 mW
+     - 2,034.1 um2
+     - 24.048 mW
+     - 7,000.4 um2
+     - 129,233
+     - +38.8, +0.6 ps
+   * - Cures off, recovery layouts
+     - 
+     - 
+     - 
+     - 
+     - 118,497
+     - 
+   * - RTL of 816744e, cures off
+     - 4.531 mW
+     - 2,032 um2
+     - 21.349 mW
+     - 6,156.9 um2
+     - 118,321
+     - +20.0, +4.8 ps
+   * - Release 1.1 (edf97a3), whole runs
+     - 4.551 mW
+     - 2,034.1 um2
+     - 21.14 mW
+     - 6,076.8 um2
+     - 118,447
+     - +47.7, +5.8 ps
+
+The rows between come from partial sign-off runs (``--only`` placement,
+power, slack) and the project's count and flat timing on each build.
+
+Sign-off of release 1.1
+-----------------------
+
+Commit edf97a3 was run from a clean clone with an empty ``build/``: ``make
+signoff SIGNOFF_FLAGS=--record`` (7,516 s, exit 0), which builds
+both levels from RTL, runs each level's whole sign-off, then the project's
+scripts on the final netlists. Both levels give SIGNOFF PASS with the release
+1.1 goals and an empty pending list; the figures are in ``runs/signoff.csv``.
+
+From the runs' logs::
+
+    PASS  slack        30 of 30 items passed, 203 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF PASS amo_slice: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+    PASS  slack        63 of 63 items passed, 1204 s
+    PASS  ir           3 of 3 items passed, 2106 s
+    PASS  mutants      2 of 2 items passed, 5502 s
+    PASS  drc          3 of 3 items passed, 5514 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        7 of 7 items passed, 0 s
+    SIGNOFF PASS pincoya_amo: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+From the project's scripts on the final netlists: flat timing 96 of 96, the targets 33 of 33, the
+top's floorplan check, isolation 37 of 37, scan shift 19 of 19, reset from
+unknown 12 of 12, the power cut 38 of 38, and::
+
+    PASS functional instances 118,447 (at most 125,000)
+
+.. list-table:: Power on the workload by group, release 1.0 and release 1.1 (mW, ``make power-groups``)
+   :header-rows: 1
+
+   * - Group
+     - Slice, 1.0
+     - Slice, 1.1
+     - Top's own, 1.0
+     - Top's own, 1.1
+   * - Register clock pins
+     - 1.543
+     - 1.235
+     - 3.239
+     - 3.056
+   * - Registers, data and leakage
+     - 1.562
+     - 1.341
+     - 2.896
+     - 3.430
+   * - Clock tree and clock gates
+     - 0.967
+     - 0.838
+     - 3.174
+     - 3.131
+   * - Combinational logic
+     - 0.781
+     - 0.756
+     - 1.852
+     - 2.382
+   * - Repair buffers and inverters
+     - 0.437
+     - 0.374
+     - 9.185
+     - 5.817
+   * - Hold buffers
+     - 0.136
+     - 0.008
+     - 1.418
+     - 0.297
+   * - SRAM, Liberty power
+     - 
+     - 
+     - 3.028
+     - 3.027
+   * - All
+     - 5.426
+     - 4.551
+     - 24.791
+     - 21.139
+
+The slice's registers and their clock fell by 0.53 mW and its clock tree by
+0.13 mW. At the top, the repair buffers fell by 3.37 mW with half their
+number and the hold buffers by 1.12 mW against release 1.0, while the
+registers' data and the combinational logic rose by 1.06 mW, which this record
+has not traced to its cells.
+
+.. list-table:: Release 1.0 against release 1.1
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 target
+     - Release 1.0
+     - Recovery run
+     - Release 1.1
+   * - Block power on the workload
+     - at most 65.0 mW
+     - 70.70 mW
+     - 68.37 mW
+     - 60.05 mW
+   * - Slice power on the workload
+     - at most 5.00 mW
+     - 5.426 mW
+     - 5.227 mW
+     - 4.551 mW
+   * - Top's own cells and the SRAM's Liberty power
+     - 
+     - 24.791 mW
+     - 24.048 mW
+     - 21.14 mW
+   * - Functional placed instances of the block
+     - at most 125,000
+     - 142,316
+     - 129,233
+     - 118,447
+   * - Hold buffers, top and eight slices
+     - 
+     - 7,443 and 8 x 1,692
+     - 5,345 and 8 x 316
+     - 4,447 and 8 x 433
+   * - Repair buffers and inverters, top and eight slices
+     - 
+     - 20,540 and 8 x 1,007
+     - 20,549 and 8 x 970
+     - 10,769 and 8 x 991
+   * - Slice cell area
+     - at most 2,040 um2
+     - 2,149.8 um2
+     - 2,034.1 um2
+     - 2,034.1 um2
+   * - Top cell area
+     - at most 6,900 um2
+     - 7,263.6 um2
+     - 7,000.4 um2
+     - 6,076.8 um2
+   * - Setup at SS: top, slice, flat
+     - at least +25 ps
+     - +30.9, +39.6, +30.8 ps
+     - +47.8, +38.9, +38.8 ps
+     - +61.2, +52.0, +47.7 ps
+   * - Hold at FF: top, slice, flat
+     - not negative
+     - +9.4, +8.7, +8.7 ps
+     - +5.5, +5.5, +0.6 ps
+     - +8.8, +5.4, +5.8 ps
+   * - Static IR drop at 1.25 times peak, both levels added
+     - at most 3%
+     - VDD 2.02%, VDD_SW 1.91%
+     - VDD 1.89%, VDD_SW 1.83%
+     - VDD 1.73%, VDD_SW 1.58%
+   * - SLVT share of the block
+     - under 25%
+     - 2.3%
+     - 3.1%
+     - 2.2%
+   * - Clock insertion and skew, flat at SS
+     - 595 ps, 100 ps
+     - 417 ps, 31.4 ps
+     - 394 ps, 23.3 ps
+     - 418 ps, 41.9 ps
+   * - Top's clock slew at TT
+     - 60 ps
+     - 51.1 ps
+     - 40.2 ps
+     - 58.7 ps
+
+Every target of release 1.1 is met, and the top keeps every target of
+release 1.0. The flat hold at FF came back from +0.6 to +5.8 ps. The top's
+clock slew at TT rose from 40.2 to 58.7 ps, within the kit's 60 ps, at
+``u_translation.sweep_index[3]``. Against the recovery run the top's own
+power fell by 2.91 mW and each slice's by 0.676 mW; the SRAM's part (3.03 +
+2.5 mW) is the same in every run.
+
 Not checked
 -----------
 
-The release runs of 1.1 (``--release``, ``make handoff`` from a clean clone)
-were not made, since targets stay open, and the hand-off views and integration
-notes still describe release 1.0. The whole-die DRC was not run on the new
-layouts; sign-off's DRC windows passed. The experiments' slices stood one site
-wider than the released outline. The register-by-register comparison with
-complemented registers, which absorbing the inverters would take, was not
-tried.
+The release runs of 1.1 are in the run record Release 1.1. The whole-die DRC
+was not run on the layouts of release 1.1; sign-off's DRC windows passed at
+both levels. The slices of attempts 1 to 3 stood one site wider than the
+released outline. The register-by-register comparison with complemented
+registers, which absorbing the inverters would take, was not tried.
+
+Crosstalk is analysed by nothing: sign-off times without coupling, and the
+layout tool's cures of nets into and over the slices are off at the top from
+attempt 4 on. The mutants that survive the whole runs' draws, within the bars,
+are the slice's two comparator bits (``mag_compare``, bit 16 and a node of the
+less tree), which the bench's random operands almost never make decide a
+minimum or maximum, the reply buffer's full flag with its pop term stuck,
+and the ring's reset pointer started at 1, which changes no output; no bench
+of the project's own was added for them, and the bench itself is locked. In
+the top's draw, the test pin of the dispatch register's new clock gate
+inverted survived the function runs of the unpacked RTL and was set aside by
+sign-off's rule on scan-mode changes in the whole run.

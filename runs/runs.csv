@@ -42,3 +42,11 @@ recovery_attempt_2,pincoya_amo,route,47.1,0,7.9,,,6995,fba6d50,on fba6d50 with c
 recovery_attempt_3,pincoya_amo,route,35.6,0,6.0,,,6967,fba6d50,on fba6d50 with changes: 2 with the small logic cells freed at both levels; block 138691 functional; own power 23.671 mW
 recovery_signoff,amo_slice,signoff,38.9,0,5.5,0,0,2034,98baf10,whole run with the release 1.1 goals on layouts built at b613e9e; SIGNOFF OPEN on power 5.227 mW; cell area goal met
 recovery_signoff,pincoya_amo,signoff,47.8,0,5.5,0,0,7000,98baf10,whole run with the release 1.1 goals; SIGNOFF OPEN on power 68.365 mW and cell area; flat +38.8 ps setup and +0.6 ps hold; 129233 functional instances
+recovery_attempt_4_cures,pincoya_amo,route,49.9,0,-4.8,,,,ad8bc63,recovery layouts of 9df793a with the crosstalk cures off from the tree on; 10609 repair and 4549 hold buffers; block 118497 functional; one router input -4.8 ps hold on the final extraction
+recovery_attempt_4_rtl,amo_slice,route,19.9,0,4.7,,,2032,113e33c,RTL of 816744e; partial sign-off: power 4.531 mW; setup +30.3 ps and hold +5.0 ps in sign-off
+recovery_attempt_4_rtl,pincoya_amo,route,58.6,0,7.1,,,6157,113e33c,RTL of 816744e with the cures off; partial sign-off: own power and SRAM 21.349 mW; setup +62.8 ps; hold +6.5 ps; block 118321 functional; flat +20.0 ps setup and +4.8 ps hold
+recovery_attempt_4_unpacked,amo_slice,signoff,47.2,0,4.1,0,0,2033,ad3565b,whole slice run with the release 1.1 goals: SIGNOFF FAIL on rtl; the unpacked ring and stage copies were read as memories that the comparison could not map; power 4.595 mW; setup margin 30 ps
+recovery_attempt_4_margin30,amo_slice,signoff,50.0,0,4.8,0,0,2044,8d14f24,whole slice run with the release 1.1 goals: SIGNOFF FAIL on cell area 2044 um2; power 4.687 mW; setup margin 30 ps
+recovery_attempt_4_margin15,amo_slice,route,32.3,0,6.1,,,2034,edf97a3,setup margin 15 ps; sign-off placement check 2034.1 um2; with hold margin 3 ps 2023.8 um2 and at 30 ps with hold margin 3 ps 2038.7 um2
+release_1_1_record,amo_slice,signoff,52.0,0,5.4,0,0,2034,edf97a3,whole run with --record on a clean clone: SIGNOFF PASS with the release 1.1 goals; power 4.551 mW
+release_1_1_record,pincoya_amo,signoff,61.2,0,8.8,0,0,6077,edf97a3,whole run with --record on a clean clone: SIGNOFF PASS with the release 1.1 goals; block 60.05 mW; flat +47.7 ps setup and +5.8 ps hold; 118447 functional instances; make signoff exit 0 in 7516 s
