@@ -9,12 +9,13 @@ on VDD_SW, which the chip switches off while the tile carries no remote traffic.
 VSS is common. Signals connect at pins on the four edges on M4 to M6, and the
 supplies at a bump array on M9. The chip routes no signal over the block.
 
-Figures marked sign-off come from the whole runs of the ``signoff`` command at
-commit e1ea377, with the final limits, on the top's layout of commit 43f28f4 with
-the slices of commit 4931c62 as the run record Rebuild from a clean checkout
-rebuilt them at commit d54a0b6, and recorded in ``runs/signoff.csv``. Figures
-marked flat come from the project's flat timing and target scripts in that
-rebuild, on the routed top with the routed slices. The corners are SS (0.63 V, 100 C), TT
+Figures marked sign-off come from the whole runs of the ``signoff`` command of
+release 1.1, with the final limits and the goals of release 1.1, run by ``make
+signoff`` on a clean clone of commit edf97a3 (run record Power and area
+recovery, section Sign-off of release 1.1) and recorded in
+``runs/signoff.csv``; release 1.1 (commit fbd9250) has the same design and
+flow. Figures marked flat come from the project's flat timing and target
+scripts in that run, on the routed top with the routed slices. The corners are SS (0.63 V, 100 C), TT
 (0.70 V, 25 C) and FF (0.77 V, 0 C).
 
 Pins
@@ -89,9 +90,9 @@ The chip must guarantee the following outside the block.
   reads sampled two or more edges after it.
 - ``scan_en`` and ``test_mode`` are 0 in functional operation.
 
-Sign-off met all budgets in the three modes. Its worst setup slack, +30.9 ps at
+Sign-off met all budgets in the three modes. Its worst setup slack, +61.2 ps at
 SS, is on a path from ``ls_req_valid`` to the translation's fault credits. The
-worst router input has +58.9 ps in flat timing.
+worst router input has +73.7 ps in flat timing.
 
 Clocks
 ------
@@ -110,19 +111,19 @@ chip needs no phase relation between them.
 Clock   Corner  Latest sink (ps)   Skew (ps)    Mean at port registers (ps)
                 flat               flat         sign-off
 ======  ======  =================  ===========  =============================
-clk     SS      417.4              31.4         396.5
-clk     TT      316.0              29.3         297.2
-clk     FF      258.4              27.9         241.4
-rclk    SS      91.1               2.3          90.5
-rclk    TT      66.4               2.4          65.4
-rclk    FF      53.4               3.1          52.0
+clk     SS      417.8              41.9         395.3
+clk     TT      313.4              30.5         297.6
+clk     FF      254.1              24.3         242.9
+rclk    SS      90.8               2.4          89.9
+rclk    TT      65.9               1.9          65.1
+rclk    FF      53.0               2.4          52.0
 ======  ======  =================  ===========  =============================
 
 The insertion delay is limited to 595 ps at every corner, to match the
 neighbouring tiles, and the skew across both levels to 100 ps (design plan,
 section Budgets, Clock tree). The flat skew of ``clk`` is taken over all 40,606
-sinks of the block. Sign-off measured 27 ps of skew at the top's own registers,
-a spread of 13.1 ps across its 2,284 ``clk`` port registers at SS, and 51.1 ps of
+sinks of the block. Sign-off measured 31.9 ps of skew at the top's own registers,
+a spread of 16.5 ps across its 2,284 ``clk`` port registers at SS, and 58.7 ps of
 clock slew at TT against 60 ps.
 
 Resets
@@ -237,11 +238,11 @@ supply, the isolation signals ``clamp_pass[k]`` (RTL nets that the flat final
 netlist no longer has), and whether the netlist's clamps are the cells that
 the strategies describe. Sign-off does not read the UPF.
 
-In the rebuild from a clean checkout the isolation check passed 37 of 37 items
-on the routed top. The four-state power cut, which drives all slice flip-flops
+In the record run of release 1.1 the isolation check passed 37 of 37 items on
+the routed top. The four-state power cut, which drives all slice flip-flops
 unknown and checks the block's outputs and its replies after the wake-up, passed
-38 of 38 on the RTL and the routed netlists at commit 65cf929, with each slice's
-3,992 flip-flops cut and checked against the synthesized register count. The chip times its own logic with
+38 of 38 on the RTL and the routed netlists, with each slice's 3,994
+flip-flops cut and checked against the synthesized register count. The chip times its own logic with
 the slices off in the mode slices_off, where the clamp registers are held set and
 no path from a slice is timed.
 
@@ -273,20 +274,20 @@ along each strap of the bump's net under it, which makes 25 feed points on VDD,
 200 on VDD_SW and 300 on VSS.
 
 Sign-off's power check ran the workload test (``test=workload``, seed 1) in the
-mode func at TT, where the supplies are 0.70 V, and reported 70.7 mW. It counts
-each slice at 5.426 mW, the power of slice 0 in the slice's own sign-off run
+mode func at TT, where the supplies are 0.70 V, and reported 60.05 mW. It counts
+each slice at 4.551 mW, the power of slice 0 in the slice's own sign-off run
 (recorded in ``runs/signoff.csv``), and the SRAM at 5.53 mW, which is its Liberty
 power on the workload (3.03 mW) plus the specification's 2.5 mW. The eight
-slices are the whole load of VDD_SW. VDD carries the top's cells (21.76 mW) and
+slices are the whole load of VDD_SW. VDD carries the top's cells (18.11 mW) and
 the SRAM, and VSS returns all of it. Each current below is that power divided by
 0.70 V.
 
 ======  ==========  ============  =====  ================  ===============
 Rail    Power (mW)  Current (mA)  Bumps  Mean a bump (mA)  Static drop
 ======  ==========  ============  =====  ================  ===============
-VDD     27.29       39.0          5      7.8               1.62% (11.3 mV)
-VDD_SW  43.41       62.0          20     3.1               1.21% (8.49 mV)
-VSS     70.70       101.0         20     5.05              1.21% (8.47 mV)
+VDD     23.64       33.8          5      6.75              1.38% (9.67 mV)
+VDD_SW  36.41       52.0          20     2.60              1.02% (7.12 mV)
+VSS     60.05       85.8          20     4.29              1.14% (7.95 mV)
 ======  ==========  ============  =====  ================  ===============
 
 The drops are sign-off's, against the top's share of 2.0% at this power, which
@@ -313,7 +314,7 @@ Signal                 Dir      Width  Description
 =====================  ========  ===============  ==========  ====================================
 Chain                  Clock     Domain           Flip-flops  Contents
 =====================  ========  ===============  ==========  ====================================
-``2k``, ``2k+1``       ``clk``   SLICES (VDD_SW)  3,992       slice ``k`` (chains 0 to 15), out
+``2k``, ``2k+1``       ``clk``   SLICES (VDD_SW)  3,994       slice ``k`` (chains 0 to 15), out
                                                   a slice     through its clamps
 16                     ``clk``   TOP (VDD)        4,333       west half of the top's ``clk``
                                                               flip-flops
@@ -321,16 +322,16 @@ Chain                  Clock     Domain           Flip-flops  Contents
 18                     ``rclk``  TOP (VDD)        185         all ``rclk`` flip-flops
 =====================  ========  ===============  ==========  ====================================
 
-No chain crosses a clock or power domain. The slices' count comes from the run
-record Slice first route, and the top's from Top level first route (8,852 in
+No chain crosses a clock or power domain. The counts come from the scan checks
+of the record run of release 1.1 (1,997 flip-flops in each slice chain; 8,852 in
 three chains, split as the top-level floorplan, section Scan chains, gives). The
 four flip-flops with an asynchronous clear, the first two stages of each reset
 synchronizer, stay out of the chains.
 
 Both clocks shift at 100 MHz with ``scan_en`` and ``test_mode`` high. All ports
 have the tester's 3.0 ns in that mode, and the sign-off shift setup slack at SS is
-+241.2 ps. Because ``test_mode`` opens the clamps whatever their register holds,
-VDD_SW must be on for scan. The rebuild from a clean checkout flushed all 19
++274.8 ps. Because ``test_mode`` opens the clamps whatever their register holds,
+VDD_SW must be on for scan. The record run of release 1.1 flushed all 19
 chains in simulation on the routed netlists. Capture with ``test_mode`` high has
 no timing mode of its own.
 
@@ -385,7 +386,7 @@ may be modelled tighter than sign-off timed it. The mode SDC files call
 delays against the mean clock arrival at the block's registers, so the
 integrator needs those procedures or the same computation. One set of RC rules
 serves every corner, and the three SPEF files of the top carry the same wire
-capacitance (100.3 pF in sign-off).
+capacitance (102.0 pF in sign-off).
 
 Estimates and open checks
 -------------------------
@@ -397,19 +398,26 @@ also has no power model of its own, and the power counted for it (see `Bumps and
 supply current`_) overstates its share of the VDD current and of the drop near
 it.
 
+No check of the block takes crosstalk into account. Sign-off times the layout
+on its extraction without coupling, and from release 1.1 the top's repair no
+longer buffers nets into and over the slices against switching neighbours.
+The wires of the spine cross the slices on M7 only, side by side, and a
+chip-level noise analysis should include them.
+
 Sign-off runs the DRC deck on 141 of the die's 703 windows of 10 um, drawn with
-its default seed. It found no violation, and 54,093 markers in the 13 rules that
-stock blocks break too were not judged. Four more draws of 141 windows (seeds 2
-to 5, in the rebuild from a clean checkout) found none either, and they left
-unchecked the windows that no draw took. After release 1.0, the flow's KLayout
-deck ran over the whole die of the same GDS in 190 tiles of 20 um (``make
-top-drc-full``, run record Whole-die DRC of the top). Every marker lies in the
-13 rules that the windows met and that stock blocks break too, but for 17
-markers of three rules inside the kit cells ``TIEHIx1_ASAP7_75t_L`` and
-``DFFASRHQNx1_ASAP7_75t_R``, which the deck reports on each cell drawn alone. The
-latch-up rule reaches 30 um and was judged on clips of 24 um, and of 36 um
-where a clip fell between a slice's tap columns; a device that a clip clears is
-clear in the whole die, since more layout only adds contacts. DRC and LVS take
+its default seed. On release 1.1 it found no violation, and 51,734 markers in
+16 rules that stock blocks break too were not judged. The further DRC was run
+on the GDS of release 1.0 only: four more draws of 141 windows (seeds 2 to 5)
+found none, and the flow's KLayout deck ran over the whole die in 190 tiles of
+20 um (``make top-drc-full``, run record Whole-die DRC of the top). Every
+marker lay in the 13 rules that the windows met and that stock blocks break
+too, but for 17 markers of three rules inside the kit cells
+``TIEHIx1_ASAP7_75t_L`` and ``DFFASRHQNx1_ASAP7_75t_R``, which the deck reports
+on each cell drawn alone. The latch-up rule reaches 30 um and was judged on
+clips of 24 um, and of 36 um where a clip fell between a slice's tap columns;
+a device that a clip clears is clear in the whole die, since more layout only
+adds contacts. The layouts of release 1.1 were not run whole.
+DRC and LVS take
 the SRAM as its LEF pins.
 The kit has no LVS deck, so sign-off traces the metal and vias to the cells'
 pins and extracts no device, and it traces the slices to their pins and leaves
