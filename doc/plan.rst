@@ -881,3 +881,6 @@ block's power does not move.
 The power and area targets stand as goals in each level's sign-off
 configuration, and the instance count is checked by the project's own count.
 Each target that is not met stands in the pending list with its best figure.
+All five are met by the layouts of commit edf97a3 in whole sign-off runs (run
+record Power and area recovery, section Sign-off of release 1.1): 60.05 mW,
+4.551 mW, 118,447 instances, 2,034.1 um2 and 6,076.8 um2.
