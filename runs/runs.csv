@@ -50,3 +50,5 @@ recovery_attempt_4_margin30,amo_slice,signoff,50.0,0,4.8,0,0,2044,8d14f24,whole 
 recovery_attempt_4_margin15,amo_slice,route,32.3,0,6.1,,,2034,edf97a3,setup margin 15 ps; sign-off placement check 2034.1 um2; with hold margin 3 ps 2023.8 um2 and at 30 ps with hold margin 3 ps 2038.7 um2
 release_1_1_record,amo_slice,signoff,52.0,0,5.4,0,0,2034,edf97a3,whole run with --record on a clean clone: SIGNOFF PASS with the release 1.1 goals; power 4.551 mW
 release_1_1_record,pincoya_amo,signoff,61.2,0,8.8,0,0,6077,edf97a3,whole run with --record on a clean clone: SIGNOFF PASS with the release 1.1 goals; block 60.05 mW; flat +47.7 ps setup and +5.8 ps hold; 118447 functional instances; make signoff exit 0 in 7516 s
+release_1_1_release,amo_slice,signoff,52.0,0,5.4,0,0,2034,fbd9250,whole run with --release on a clean clone: SIGNOFF PASS; record 23 of 23 equal to runs/signoff.csv; power 4.551 mW
+release_1_1_release,pincoya_amo,signoff,61.2,0,8.8,0,0,6077,fbd9250,whole run with --release on a clean clone: SIGNOFF PASS; record 24 of 24 equal to runs/signoff.csv; make signoff exit 0 in 1992 s at 12 jobs; make handoff exit 0 in 35 s

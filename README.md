@@ -15,11 +15,15 @@ every slice output.
 
 <img src="runs/pincoya_amo_final.png" alt="The top level, routed" width="450">
 
-Release 1.0 is commit e3846bd (run record Release 1.0), and it is the release
-that is signed off. Releases are named by their commit, since the repository
-carries no tags. The commits after it work towards release 1.1, which takes
-power and area out of the block at the same speed, outline and function
-(section Release 1.1). Release 1.1 is not signed off.
+Release 1.1 is commit fbd9250 (run record Release 1.1), and release 1.0 is
+commit e3846bd (run record Release 1.0). Releases are named by their commit,
+since the repository carries no tags. Release 1.1 takes power and area out of
+the block at the same speed, outline and function (section Release 1.1); the
+commits after it add its records and documents only. Release 1.1 is signed
+off: `signoff run --release` of both levels through `make signoff`, then `make
+handoff`, passed on a clean clone of commit fbd9250 with every figure equal to
+this README's (run record Release 1.1), so release 1.1's figures are the
+signed-off ones; release 1.0's stay beside them.
 
 ## Targets and results of release 1.0
 
@@ -92,98 +96,125 @@ Paths through the SRAM are timed with its typical view and a derate.
 
 ## Release 1.1
 
-Release 1.1 has targets of its own, on top of all of release 1.0's (design
+Release 1.1 takes power and area out of the block at the same speed, outline
+and function, with targets of its own on top of all of release 1.0's (design
 plan, Targets of release 1.1). The run record Power and area recovery traces
-where release 1.0's power and cells go and records the attempts. Commit
-b613e9e holds hold repair at a 5 ps margin with the kit's delay cells, a 25 ps
-hold budget on the slice's request inputs from what the top delivers, the
-top's placement buffers with over 235 ps of setup slack rebuilt after the
-clock tree, hold repaired once on the global routes, and the slice held at its
-released outline. Its figures come from whole runs with `--record` on a clean
-clone: the layouts of commit b613e9e, judged at commit 98baf10, which only
-drops the pending row of the slice's met area (run record Power and area
-recovery, section Sign-off of the recovery). Both levels give SIGNOFF OPEN,
-open only on the goals below.
+where release 1.0's power and cells went and records four attempts. What
+release 1.1 changes against release 1.0:
 
-| Figure | Release 1.1 target | Release 1.0 (commit e3846bd) | Commit 98baf10 | State |
+- Hold repair with the kit's delay cells at a 5 ps margin, hold repaired once
+  on the global routes, and a 25 ps hold budget on the slice's request inputs,
+  which the top delivers with room (commits 91bc0c3, 3f928cd).
+- The top's placement buffers with over 235 ps of setup slack rebuilt after
+  the clock tree (commit 3f928cd), and the layout tool's crosstalk buffers on
+  nets into and over the slices turned off, which no limit asks for and
+  sign-off does not time (commit ad8bc63).
+- In the RTL, the slice's forwarding history as a ring of three gated entries,
+  and the compare-swap's swap value clocked only with a compare-swap, from the
+  router ingress over the spine to the ALU (commits 816744e, 8d14f24).
+- The slice held at its outline of RTL freeze (commit b613e9e), with its
+  repairs keeping 15 ps of setup in hand (commit edf97a3).
+
+The figures of release 1.1 come from the whole runs of `make signoff
+SIGNOFF_FLAGS=--record` on a clean clone of commit edf97a3 (run record Power
+and area recovery, section Sign-off of release 1.1), recorded in
+`runs/signoff.csv`; the release runs on a clean clone of commit fbd9250 gave
+every figure again (run record Release 1.1).
+
+| Figure | Release 1.1 target | Release 1.0 (commit e3846bd) | Release 1.1 (commit edf97a3) | State |
 |---|---|---|---|---|
-| Block power on the workload | at most 65.0 mW | 70.70 mW | 68.37 mW | open |
-| Slice power on the workload | at most 5.00 mW | 5.426 mW | 5.227 mW | open |
-| Functional placed instances of the block | at most 125,000 | 142,316 | 129,233 | open |
+| Block power on the workload | at most 65.0 mW | 70.70 mW | 60.05 mW | met |
+| Slice power on the workload | at most 5.00 mW | 5.426 mW | 4.551 mW | met |
+| Functional placed instances of the block | at most 125,000 | 142,316 | 118,447 | met |
 | Slice cell area | at most 2,040 um2 | 2,149.8 um2 | 2,034.1 um2 | met |
-| Top cell area | at most 6,900 um2 | 7,263.6 um2 | 7,000.4 um2 | open |
-| Setup at SS | at least +25 ps at each level | +30.9 top, +39.6 slice, +30.8 flat | +47.8 top, +38.9 slice, +38.8 flat | held |
-| Hold at FF, 8 ps uncertainty | not negative | +9.4 top, +8.7 slice, +8.7 flat | +5.5 top, +5.5 slice, +0.6 flat | held |
-| Static IR drop at 1.25 times peak | at most 3% | VDD 2.02%, VDD_SW 1.91% | VDD 1.89%, VDD_SW 1.83% | held |
-| SLVT share | under 25% | 2.3% of the block | 3.1% of the block | held |
+| Top cell area | at most 6,900 um2 | 7,263.6 um2 | 6,076.8 um2 | met |
+| Setup at SS | at least +25 ps at each level | +30.9 top, +39.6 slice, +30.8 flat | +61.2 top, +52.0 slice, +47.7 flat | held |
+| Hold, 8 ps uncertainty | not negative | +9.4 top, +8.7 slice, +8.7 flat | +8.8 top, +5.4 slice, +5.8 flat | held |
+| Static IR drop at 1.25 times peak | at most 3% | VDD 2.02%, VDD_SW 1.91% | VDD 1.73%, VDD_SW 1.58% | held |
+| SLVT share | under 25% | 2.3% of the block | 2.2% of the block | held |
+| Clock insertion and skew, flat at SS | 595 ps, 100 ps | 417 ps, 31.4 ps | 418 ps, 41.9 ps | held |
 | Outline | as released | slice 68.148 x 51.3 um, top 361.8 x 180.9 um | the same | held |
-| Project's scripts on the final netlists | pass | all | flat timing 96 of 96, targets 33 of 33, floorplan, isolation 37 of 37, scan 19 of 19, reset 12 of 12, power cut 38 of 38 | held |
+| Project's scripts on the final netlists | pass | all | flat timing 96 of 96, targets 33 of 33, floorplan, isolation 37 of 37, scan 19 of 19, reset 12 of 12, power cut 38 of 38, instance count | held |
 
 The SRAM counts at its Liberty power plus the locked 2.5 mW in every run, so
-its part of the block's power (5.53 mW) does not move. What limits the open
-targets:
+its part of the block's power (5.53 mW) does not move. The block's power is
+the top's run: its own cells and the SRAM (23.64 mW with the 2.5 mW), with
+each slice counted at slice 0's power from the slice's run (8 x 4.551 mW).
 
-- Block power. The top's own cells and the SRAM's Liberty power come to 24.05
-  mW, 38% of it in repair buffers, mostly the switching of the wires that they
-  drive, and the eight slices to 41.82 mW. Freeing the platform's small logic cells (attempt
-  3) brought the slice to 4.971 mW and the block to 65.9 mW, but cost 6,472
-  instances and moved the slice's outline.
-- Slice power. Registers and their clock take 3.1 mW of it in a pipeline that
-  the workload fills every cycle. Only the small logic cells met the target.
-- Instances and top area. The placement's timing-driven buffering and the
-  repairs on the global routes put back most of the rebuilt buffer trees, and
-  the port registers' late clock leaves about 1,300 ends of the router and
-  load-store inputs to pad.
+Static IR drop of release 1.1, added over the two levels as for release 1.0:
+
+| Rail | Slice at peak | Top at peak | Sum | At 1.25 times peak | Limit |
+|---|---|---|---|---|---|
+| VDD | none | 1.382% | 1.382% | 1.73% | 3% |
+| VDD_SW | 0.245% | 1.017% | 1.262% | 1.58% | 3% |
+| VSS | 0.203% | 1.136% | 1.338% | 1.67% | none stated |
+
+The routed block of release 1.1 holds 353,126 placed instances (`make
+check-instances` in the record run): 118,447 functional ones (88,950 logic,
+18,697 repair buffers and inverters, 7,911 hold buffers, 2,889 in the clock
+tree), the SRAM, 11,655 taps and 223,023 fill and decap cells. Without fill
+and decap that is about 130,000, against the statement's estimate of about
+193,000; no logic was added to reach a size.
+
+Weaknesses of release 1.1, each in the run record:
+
+- Crosstalk is analysed by nothing: the statement's sign-off times the
+  layout without coupling, and the layout tool's own cures of nets into and
+  over the slices are off at the top. The spine's wires over the slices run
+  on M7 beside each other for up to a slice's width.
+- The top's clock slew at TT is 58.7 ps against the kit's 60 ps in sign-off
+  (51.1 ps in release 1.0).
+- Mutants that survive the whole runs' draws, within the bars (slice 27 of
+  30 and 19 of 20, top 30 of 30 and 20 of 20): in the slice, two bits of the
+  magnitude comparator's tree (`mag_compare`, bit 16 and a node of its less
+  tree), which the bench's random 64-bit operands almost never make decide a
+  minimum or maximum; the reply buffer's full flag with its pop term stuck;
+  and the ring's reset pointer started at 1 in place of 0, which changes no
+  output, since the capture's select follows the pointer. The bench is
+  locked, and no bench of the project's own was added for them.
 
 ## What is closed and what is open
 
+The figures below name their runs and commits; the README's own figures of
+release 1.1 come from the record run on commit edf97a3, whose design and flow
+equal release 1.1 (commit fbd9250).
+
 Closed:
 
+- Release 1.1: every target of the design plan's Targets of release 1.1 is
+  met in whole sign-off runs with the goals and an empty pending list, both
+  levels SIGNOFF PASS, and the project's own scripts pass on the final
+  netlists (section Release 1.1). `signoff run --release` of both levels
+  through `make signoff`, then `make handoff`, passed on a clean clone of the
+  release commit fbd9250, with exit status 0 in 1,992 s and 35 s (run record
+  Release 1.1).
 - Release 1.0: both levels give SIGNOFF PASS in whole sign-off runs with the
-  final limits (every check, DRC and LVS included), and the project's own
-  scripts pass on the routed netlists: flat timing (96 of 96), the targets (33
-  of 33), the top's floorplan check, isolation, scan shift, reset from unknown
-  and the four-state power cut.
+  final limits (every check, DRC and LVS included), and `signoff run
+  --release`, `make signoff` and `make handoff` passed on a clean clone of its
+  commit e3846bd (run record Release 1.0).
 - The causes of release 1.0's power and cells: power by group at each level,
   the hold buffers traced to their causes, the repair buffers of the top and
-  the inverters behind its flip-flops (run record Power and area recovery).
+  the inverters behind its flip-flops, and the four attempts that followed
+  (run record Power and area recovery).
 - The findings of the review before hand-off, H1 to H5 in the design review
-  record: the placed top is held to its floorplan targets in CI, the whole die
-  of the top has been through the DRC deck, the power cut's storage count is
-  held to synthesis, the IR drop is stated against the limit as above, and the
-  placed size is counted.
-- The whole-die DRC of the top (`make top-drc-full`, outside CI, on the layout
-  of release 1.0; run record Whole-die DRC of the top): 190 tiles of 20 um in
-  2 h 54 min, then a second pass. Every marker lies in the 13 rules that
-  sign-off's windows met and that stock blocks break too, except 17 markers of
-  three rules inside the kit cells `TIEHIx1_ASAP7_75t_L` and
-  `DFFASRHQNx1_ASAP7_75t_R`, which the deck also reports on each cell alone.
-  Two tiles' latch-up markers, made by cutting between a slice's tap columns,
-  cleared on a wider clip. The latch-up rule is judged on clips of 24 to 36 um,
-  not on the die as one piece.
-- CI (`make ci`) passes on a clean checkout: 5 of 5 in 997 s at the release
-  commit e3846bd, beside the release runs.
-- Release 1.0: both levels give SIGNOFF PASS with `--release`, and `make
-  signoff` then `make handoff` pass on a clean clone (run record Release 1.0).
-- The worst paths of each level by class after the final route, the hold
-  buffers and where they sit (run record Worst paths of the final route).
-- The hand-off views, built and read back by `make handoff`.
+  record, and the review finding F1 of release 1.0 (releases named by commit).
+- The whole-die DRC of the top on the layout of release 1.0 (`make
+  top-drc-full`; run record Whole-die DRC of the top).
+- CI (`make ci`) passes on a clean checkout (run record Release 1.1).
 - The specification, the design-review record, the protocol models and their
-  findings, the RTL at full size, the testbench (twelve runs, all passing, with
-  line and branch coverage of 98.8% and 97.4% and every drawn mutant caught), the
+  findings, the RTL at full size, the testbench (twelve runs, all passing), the
   constraints of every mode, and both levels' flows from RTL to GDS.
 
 Open:
 
-- Nothing of the statement's targets, and the bench has no miss to list.
-- Release 1.1: the block power, the slice power, the functional instances and
-  the top cell area stand in `signoff/pending` with their best figures (section
-  Release 1.1), after the attempts of the run record Power and area recovery.
-  The release runs of 1.1 have not been made, and the hand-off views and
-  integration notes describe release 1.0.
-- The recovery run's flat hold at FF is +0.6 ps, on the bank read data into
-  the slices, against +8.7 ps in release 1.0. It meets the limit with little
-  to spare.
+- Nothing of the statement's targets or of release 1.1's, and the bench has
+  no miss to list.
+- The whole-die DRC was not run on the layouts of release 1.1; sign-off's
+  windows (141 of the top's 703, 36 of the slice's 42) found no violation.
+- The weaknesses listed in section Release 1.1: crosstalk not analysed, the
+  top's clock slew near its limit, and the surviving mutants.
+- The inverters behind the top's flip-flops were not absorbed (run record
+  Power and area recovery).
 
 ## Hand-off views
 
@@ -210,7 +241,7 @@ ASAP7 platform, Verilator, Yosys, KLayout and, for `make model`, Debian's
 | `make model` | Runs the two protocol models (outside CI) |
 | `make signoff-slice` | The slice from RTL to GDS and views, then its whole sign-off |
 | `make top-signoff` | The top from RTL to GDS, then its whole sign-off |
-| `make signoff` | Both levels from RTL to GDS with their whole sign-off, then flat timing, the targets, the top's floorplan check, isolation, scan shift, reset from unknown, the power cut and the instance count on the final netlists; `SIGNOFF_FLAGS=--release` runs the release bars |
+| `make signoff` | Both levels from RTL to GDS with their whole sign-off, then flat timing, the targets, the top's floorplan check, isolation, scan shift, reset from unknown, the power cut and the instance count on the final netlists; `SIGNOFF_FLAGS=--release` runs the release bars, and `SIGNOFF_JOBS` sets each level's sign-off jobs (4) |
 | `make handoff` | The hand-off views into `build/handoff/`, each read back |
 | `make top-drc-full` | The platform's KLayout deck over the whole GDS of the top (outside CI), in tiles, then `make top-drc-judge` |
 | `make top-drc-judge` | The whole-die DRC's second pass and summary, on the tiles' reports as they stand |
