@@ -148,6 +148,26 @@ Figures against the README
 
 Every figure equals the README's.
 
+Release 1.0 rebuilt
+-------------------
+
+Release 1.0 stays buildable from its commit: on a fresh clone of e3846bd with
+an empty ``build/``, ``make signoff SIGNOFF_FLAGS=--release`` (which at that
+commit runs each level's sign-off at four jobs) exited with status 0 in
+3,872 s, beside the whole-die DRC of release 1.1 (run record Whole-die DRC of
+the top), with::
+
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS amo_slice: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS pincoya_amo: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+and the project's scripts on its final netlists passing as in the run record
+Release 1.0 (flat timing 96 of 96, targets 33 of 33, the top's floorplan
+check, isolation 37 of 37, scan shift 19 of 19, reset 12 of 12, power cut 38
+of 38). Its record checks compared every figure with that commit's
+``runs/signoff.csv`` and found them equal.
+
 Not run
 -------
 

@@ -191,7 +191,10 @@ Closed:
 - Release 1.0: both levels give SIGNOFF PASS in whole sign-off runs with the
   final limits (every check, DRC and LVS included), and `signoff run
   --release`, `make signoff` and `make handoff` passed on a clean clone of its
-  commit e3846bd (run record Release 1.0).
+  commit e3846bd (run record Release 1.0); `make signoff
+  SIGNOFF_FLAGS=--release` passed again on a clean clone of e3846bd with every
+  figure equal to its record (run record Release 1.1, section Release 1.0
+  rebuilt).
 - The causes of release 1.0's power and cells: power by group at each level,
   the hold buffers traced to their causes, the repair buffers of the top and
   the inverters behind its flip-flops, and the four attempts that followed
