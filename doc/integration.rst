@@ -406,17 +406,18 @@ chip-level noise analysis should include them.
 
 Sign-off runs the DRC deck on 141 of the die's 703 windows of 10 um, drawn with
 its default seed. On release 1.1 it found no violation, and 51,734 markers in
-16 rules that stock blocks break too were not judged. The further DRC was run
-on the GDS of release 1.0 only: four more draws of 141 windows (seeds 2 to 5)
-found none, and the flow's KLayout deck ran over the whole die in 190 tiles of
-20 um (``make top-drc-full``, run record Whole-die DRC of the top). Every
-marker lay in the 13 rules that the windows met and that stock blocks break
-too, but for 17 markers of three rules inside the kit cells
-``TIEHIx1_ASAP7_75t_L`` and ``DFFASRHQNx1_ASAP7_75t_R``, which the deck reports
-on each cell drawn alone. The latch-up rule reaches 30 um and was judged on
+16 rules that stock blocks break too were not judged. The flow's KLayout deck
+ran over the whole die of release 1.1 in 190 tiles of 20 um (``make
+top-drc-full``, run record Whole-die DRC of the top): every marker lay in the
+16 rules that the windows met and that stock blocks break too, but for 47
+markers of two rules inside the kit cells ``TIEHIx1_ASAP7_75t_L``,
+``TIELOx1_ASAP7_75t_L`` and ``DFFASRHQNx1_ASAP7_75t_R``, which the deck reports
+on each cell drawn alone. On the GDS of release 1.0, four more draws of 141
+windows (seeds 2 to 5) found none, and the whole die gave the same outcome
+with the 13 rules that its windows met. The latch-up rule reaches 30 um and was judged on
 clips of 24 um, and of 36 um where a clip fell between a slice's tap columns;
 a device that a clip clears is clear in the whole die, since more layout only
-adds contacts. The layouts of release 1.1 were not run whole.
+adds contacts.
 DRC and LVS take
 the SRAM as its LEF pins.
 The kit has no LVS deck, so sign-off traces the metal and vias to the cells'

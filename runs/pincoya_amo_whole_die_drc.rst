@@ -159,3 +159,51 @@ Not checked
 - The slice's own GDS was not run through the deck whole; its eight copies
   were checked as placed in the top, in the tiles over them.
 
+
+Release 1.1
+-----------
+
+The same ``make top-drc-full``, unchanged, ran on the layout of the release
+run of commit fbd9250 (run record Release 1.1), in that run's clean clone
+after ``make signoff`` and ``make handoff``, at ten tiles at a time
+(``TOP_DRC_JOBS=10``; for its first 50 minutes release 1.0's rebuild ran beside
+it). It exited with status 0 in 5,404 s (1 h 30 min). The rules with markers
+are held to the 16 rules that the release run's sign-off met in its windows
+(51,734 markers).
+
+The first pass found 25,077 markers in 17 rules: four latch-up markers
+(ACTIVE.LUP.1) in tile_7_1 and tile_7_7 again, over the slices' clips
+between two tap columns, and markers of rules beyond the known set inside
+three kit cells, ``TIEHIx1_ASAP7_75t_L``, ``TIELOx1_ASAP7_75t_L`` and
+``DFFASRHQNx1_ASAP7_75t_R``. The second pass cut the two tiles again with the
+wider margin and ran the deck on the three cells drawn alone. Its summary,
+``build/top/drc_tiles/summary.txt``, with the two rule names that the deck
+writes with their descriptions shortened::
+
+    drc: 190 tiles read, 2 of them cut again with a wider margin, 444463 markers in their margins left to their neighbours
+    drc: 24807 markers in 14 rules
+      V7.M8.AUX.2         13519   first at (14.880, 11.660) polygon in VIA_via7_8_120_1800_2_1_80_80
+      M4.S.5               5906   first at (38.897, 13.902) edge in amo_slice$1
+      V6.M7.AUX.2          1598   first at (70.488, 15.493) polygon in VIA_via6_7_544_288_3_7_80_80
+      M5.S.5                918   first at (46.728, 19.102) edge in amo_slice$2
+      M1.S.2                857   first at (39.521, 13.045) polygon in SDFHx1_ASAP7_75t_R:m0
+      LIG.S.4-5             749   first at (39.686, 13.120) polygon in SDFHx1_ASAP7_75t_R:m0
+      V5.M6.AUX.2           635   first at (12.180, 15.740) polygon in VIA_VIA56_2_1_80_80
+      M4.S.3                166   first at (68.993, 6.963) edge in amo_slice$3
+      V0.S.1                134   first at (56.000, 6.537) polygon in TIELOx1_ASAP7_75t_L
+      GATE.S.1              121   first at (73.845, 56.565) polygon in pincoya_amo$42
+      V4.M5.AUX.2           100   first at (58.039, 6.210) polygon in VIA_VIA45_1_2_58_58:m0
+      M4.S.4                 56   first at (63.593, 37.203) edge in amo_slice$21
+      V2.M3.AUX.2            42   first at (58.068, 5.130) polygon in VIA_VIA23_1_3_36_36:m0
+      V1.S.4                  6   first at (336.158, 30.879) edge-pair in DFFASRHQNx1_ASAP7_75t_R:r0
+    drc: LIG.LISD.S.7... has 44 markers inside kit cells, each also on the cell drawn alone
+    drc: LIG.SDT.S.8... has 3 markers inside kit cells, each also on the cell drawn alone
+    drc: every rule with markers is among the 16 known rules
+
+Against release 1.0 the die has 115 more markers of the known rules (24,807
+against 24,692), and the tie cells' own LIG.LISD.S.7 markers rose from 8 to
+44, as the layout of release 1.1 places more tie cells; V1.S.4, which release
+1.0's windows had not met, is among the 16 rules that release 1.1's windows
+met. No class of error beyond a stock block's remains in the layout of
+release 1.1, so nothing was changed in it. What the section Not checked says
+holds for this run too.

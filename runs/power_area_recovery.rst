@@ -925,9 +925,8 @@ power fell by 2.91 mW and each slice's by 0.676 mW; the SRAM's part (3.03 +
 Not checked
 -----------
 
-The release runs of 1.1 are in the run record Release 1.1. The whole-die DRC
-was not run on the layouts of release 1.1; sign-off's DRC windows passed at
-both levels. The slices of attempts 1 to 3 stood one site wider than the
+The release runs of 1.1 are in the run record Release 1.1, and the whole-die
+DRC of its layout in the run record Whole-die DRC of the top. The slices of attempts 1 to 3 stood one site wider than the
 released outline. The register-by-register comparison with complemented
 registers, which absorbing the inverters would take, was not tried.
 

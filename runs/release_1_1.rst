@@ -175,5 +175,6 @@ Not run
   clone of commit b64f70d, 5 of 5 in 727 s, beside ``make signoff``. The
   commits after b64f70d change only the README and this record.
 - ``make final-paths``, ``make power-groups`` and ``make top-drc-full`` are
-  outside ``make signoff`` and were not part of these runs; the whole-die DRC
-  was not run on the layouts of release 1.1.
+  outside ``make signoff`` and were not part of these runs. ``make
+  top-drc-full`` ran afterwards in the same clone, on the layout of this run
+  (run record Whole-die DRC of the top, section Release 1.1).

@@ -52,3 +52,4 @@ release_1_1_record,amo_slice,signoff,52.0,0,5.4,0,0,2034,edf97a3,whole run with 
 release_1_1_record,pincoya_amo,signoff,61.2,0,8.8,0,0,6077,edf97a3,whole run with --record on a clean clone: SIGNOFF PASS with the release 1.1 goals; block 60.05 mW; flat +47.7 ps setup and +5.8 ps hold; 118447 functional instances; make signoff exit 0 in 7516 s
 release_1_1_release,amo_slice,signoff,52.0,0,5.4,0,0,2034,fbd9250,whole run with --release on a clean clone: SIGNOFF PASS; record 23 of 23 equal to runs/signoff.csv; power 4.551 mW
 release_1_1_release,pincoya_amo,signoff,61.2,0,8.8,0,0,6077,fbd9250,whole run with --release on a clean clone: SIGNOFF PASS; record 24 of 24 equal to runs/signoff.csv; make signoff exit 0 in 1992 s at 12 jobs; make handoff exit 0 in 35 s
+release_1_1_drc_full,pincoya_amo,drc,,,,,0,6077,fbd9250,make top-drc-full on the release run layout: exit 0 in 5404 s at 10 jobs; 24807 markers in 14 of the 16 known stock rules and 47 inside kit cells; no rule beyond a stock block's

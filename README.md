@@ -133,6 +133,7 @@ every figure again (run record Release 1.1).
 | Static IR drop at 1.25 times peak | at most 3% | VDD 2.02%, VDD_SW 1.91% | VDD 1.73%, VDD_SW 1.58% | held |
 | SLVT share | under 25% | 2.3% of the block | 2.2% of the block | held |
 | Clock insertion and skew, flat at SS | 595 ps, 100 ps | 417 ps, 31.4 ps | 418 ps, 41.9 ps | held |
+| DRC | no class of error beyond a stock block's | none in sign-off; whole top: every marker in the 13 stock rules or the kit cells' own | none in sign-off; whole top (fbd9250): every marker in the 16 stock rules that its windows met, or the kit cells' own | held |
 | Outline | as released | slice 68.148 x 51.3 um, top 361.8 x 180.9 um | the same | held |
 | Project's scripts on the final netlists | pass | all | flat timing 96 of 96, targets 33 of 33, floorplan, isolation 37 of 37, scan 19 of 19, reset 12 of 12, power cut 38 of 38, instance count | held |
 
@@ -201,8 +202,10 @@ Closed:
   (run record Power and area recovery).
 - The findings of the review before hand-off, H1 to H5 in the design review
   record, and the review finding F1 of release 1.0 (releases named by commit).
-- The whole-die DRC of the top on the layout of release 1.0 (`make
-  top-drc-full`; run record Whole-die DRC of the top).
+- The whole-die DRC of the top on the layouts of release 1.0 and of release
+  1.1 (`make top-drc-full`; run record Whole-die DRC of the top): every marker
+  in the rules that sign-off's windows met and that stock blocks break too, or
+  the kit cells' own.
 - CI (`make ci`) passes on a clean checkout (run record Release 1.1).
 - The specification, the design-review record, the protocol models and their
   findings, the RTL at full size, the testbench (twelve runs, all passing), the
@@ -212,8 +215,6 @@ Open:
 
 - Nothing of the statement's targets or of release 1.1's, and the bench has
   no miss to list.
-- The whole-die DRC was not run on the layouts of release 1.1; sign-off's
-  windows (141 of the top's 703, 36 of the slice's 42) found no violation.
 - The weaknesses listed in section Release 1.1: crosstalk not analysed, the
   top's clock slew near its limit, and the surviving mutants.
 - The inverters behind the top's flip-flops were not absorbed (run record
