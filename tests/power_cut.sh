@@ -7,6 +7,7 @@ cd "$(dirname "$0")/.."
 build=${TESTS_BUILD:-build/tests}/power_cut
 seed=${SEED:-1}
 limit=${POWER_CUT_SECONDS:-1800}
+bench=${BENCH_DIR:-tb}
 
 passed=0
 failed=0
@@ -27,7 +28,7 @@ for files in "$@"; do
 
   # a stalled run fails after the limit instead of holding the whole suite
   # shellcheck disable=SC2086
-  timeout "$limit" $SIM ${SIM_INCLUDE}tb $SIM_FILES "$folder/files.f" tb/amo_ref_pkg.sv tb/bank_model.sv \
+  timeout "$limit" $SIM ${SIM_INCLUDE}$bench $SIM_FILES "$folder/files.f" $bench/amo_ref_pkg.sv $bench/bank_model.sv \
     tests/power_cut_tb.sv "$folder/slice_cut.sv" $SIM_TOP power_cut_tb $SIM_SEED "$seed" +seed="$seed" \
     > "$folder/sim.log" 2>&1
   status=$?

@@ -3,7 +3,8 @@ include tools/sim.mk
 
 TESTS_BUILD = build/tests
 TESTS_CELLS = $(TESTS_BUILD)/cells.json
-TESTS_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+TESTS_DESIGN_JSON ?= design.json
+TESTS_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(TESTS_DESIGN_JSON)"))["files"]))' 2>/dev/null)
 KIT_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 KIT_MODEL_FILES = $(foreach group,INVBUF SIMPLE AO OA,$(KIT_MODELS)/asap7sc7p5t_$(group)_RVT_TT_201020.v) \
   $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
@@ -44,7 +45,7 @@ $(TESTS_BUILD)/cells/asap7_%.v: $(KIT_MODEL_FILES)
 	@mkdir -p $(dir $@)
 	cat $^ | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@
 
-$(TESTS_BUILD)/rtl.f: design.json $(TESTS_CELL_MODELS)
+$(TESTS_BUILD)/rtl.f: $(TESTS_DESIGN_JSON) $(TESTS_CELL_MODELS)
 	@mkdir -p $(dir $@)
 	printf '%s\n' $(TESTS_RTL) models/fakeram_256x128.v $(addprefix '-v ',$(TESTS_CELL_MODELS)) > $@
 
@@ -52,8 +53,11 @@ $(TESTS_BUILD)/netlist.f: $(TOP_NETLIST) $(SLICE_NETLIST) $(TESTS_CELL_MODELS)
 	@mkdir -p $(dir $@)
 	printf '%s\n' $(TOP_NETLIST) $(SLICE_NETLIST) models/fakeram_256x128.v $(addprefix '-v ',$(TESTS_CELL_MODELS)) > $@
 
+# the reference package and bank model, from the patched copy for the ECO
+BENCH_DIR ?= tb
+
 TESTS_ENVIRONMENT = SIM='$(SIM)' SIM_TOP='$(SIM_TOP)' SIM_SEED='$(SIM_SEED)' SIM_INCLUDE='$(SIM_INCLUDE)' \
-  SIM_FILES='$(SIM_FILES)' TESTS_BUILD=$(TESTS_BUILD) TESTS_CELLS=$(TESTS_CELLS)
+  SIM_FILES='$(SIM_FILES)' TESTS_BUILD=$(TESTS_BUILD) TESTS_CELLS=$(TESTS_CELLS) BENCH_DIR=$(BENCH_DIR)
 
 power-cut: SIM = $(POWER_CUT_SIM)
 power-cut: $(TESTS_CELLS) $(TESTS_DESIGNS) $(SLICE_NAMES) $(SLICE_SYNTH_REPORT)
