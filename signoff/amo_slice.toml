@@ -65,3 +65,8 @@ max = 5.00
 [[goal]]
 figure = "cell_area_um2"
 max = 2040
+
+[[extra_bench]]
+top = "slice_extra_tb"
+files = ["tb/amo_ref_pkg.sv", "tests/slice_extra_tb.sv"]
+plusargs = ["+seed=1"]
