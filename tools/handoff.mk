@@ -10,12 +10,18 @@ HANDOFF_LAYOUT = $(LAYPNR) -threads $(HANDOFF_THREADS) -exit
 HANDOFF_OPENROAD = openroad -no_splash -threads $(HANDOFF_THREADS) -exit
 HANDOFF_STA = sta -no_splash -threads $(HANDOFF_THREADS) -exit
 
+# Release 1.2 is the ECO on the top of release 1.1, so the top's views come
+# from the ECO's final database, sign-off run and patched sources.
+HANDOFF_TOP_BUILD ?= build/eco
+HANDOFF_TOP_CONFIG ?= signoff/pincoya_amo_eco.toml
+HANDOFF_TOP_DESIGN ?= build/eco/design.json
+
 # The final databases are only read. None of them is a prerequisite, since
 # their own rules would rebuild a level whose inputs have changed.
-HANDOFF_INPUTS = $(addprefix build/top/,final.odb final.def final.v final.spef final.gds) \
+HANDOFF_INPUTS = $(addprefix $(HANDOFF_TOP_BUILD)/,final.odb final.def final.v final.spef final.gds) \
   $(addprefix build/amo_slice/,final.def final.v final.spef final.gds) \
   $(addprefix build/amo_slice/views/,amo_slice.lef amo_slice_slow.lib amo_slice_typical.lib amo_slice_fast.lib)
-HANDOFF_REPORT = build/signoff/pincoya_amo/report.json
+HANDOFF_REPORT = build/signoff/$(basename $(notdir $(HANDOFF_TOP_CONFIG)))/report.json
 
 HANDOFF_PLATFORM = $(FLOW_HOME)/platforms/asap7
 HANDOFF_KIT_LEFS = $(HANDOFF_PLATFORM)/lef/asap7_tech_1x_201209.lef \
@@ -57,10 +63,10 @@ handoff-start:
 # corners are the same extraction of the final database, copied under each
 # corner's name.
 handoff-copies: handoff-start
-	cp build/top/final.gds $(HANDOFF_TOP)/pincoya_amo.gds
-	cp build/top/final.v $(HANDOFF_TOP)/pincoya_amo.v
-	for pair in $(HANDOFF_CORNERS); do cp build/top/final.spef $(HANDOFF_TOP)/pincoya_amo_$${pair%%:*}.spef; done
-	python3 flow/handoff/mode_sdc.py signoff/pincoya_amo.toml $(HANDOFF_TOP) pincoya_amo
+	cp $(HANDOFF_TOP_BUILD)/final.gds $(HANDOFF_TOP)/pincoya_amo.gds
+	cp $(HANDOFF_TOP_BUILD)/final.v $(HANDOFF_TOP)/pincoya_amo.v
+	for pair in $(HANDOFF_CORNERS); do cp $(HANDOFF_TOP_BUILD)/final.spef $(HANDOFF_TOP)/pincoya_amo_$${pair%%:*}.spef; done
+	python3 flow/handoff/mode_sdc.py $(HANDOFF_TOP_CONFIG) $(HANDOFF_TOP) pincoya_amo
 	cp upf/pincoya_amo.upf $(HANDOFF_TOP)/pincoya_amo.upf
 	cp build/amo_slice/views/amo_slice.lef build/amo_slice/views/amo_slice_*.lib $(HANDOFF_SLICE)/
 	cp build/amo_slice/final.v $(HANDOFF_SLICE)/amo_slice.v
@@ -69,13 +75,13 @@ handoff-copies: handoff-start
 
 # bump map, checked against the M9 straps of the final database
 handoff-bumps: handoff-start
-	$(call handoff_run,bumps,HANDOFF_ODB=build/top/final.odb HANDOFF_BUMP_LIST=flow/pincoya_amo/bumps.csv \
+	$(call handoff_run,bumps,HANDOFF_ODB=$(HANDOFF_TOP_BUILD)/final.odb HANDOFF_BUMP_LIST=flow/pincoya_amo/bumps.csv \
 	  HANDOFF_OUT=$(HANDOFF_TOP)/pincoya_amo_bumps.csv $(HANDOFF_LAYOUT) flow/handoff/bumps.tcl)
 	grep FLW-0950 $(HANDOFF_LOGS)/bumps.log
 
 # abstract with the supply pins under the bumps, and the netlist with supplies
 handoff-abstract: handoff-bumps
-	$(call handoff_run,abstract,HANDOFF_ODB=build/top/final.odb HANDOFF_BUMPS=$(HANDOFF_TOP)/pincoya_amo_bumps.csv \
+	$(call handoff_run,abstract,HANDOFF_ODB=$(HANDOFF_TOP_BUILD)/final.odb HANDOFF_BUMPS=$(HANDOFF_TOP)/pincoya_amo_bumps.csv \
 	  HANDOFF_OUT=$(HANDOFF_TOP) $(HANDOFF_LAYOUT) flow/handoff/abstract.tcl)
 
 # Each corner's timing model is written in a run of its own, because with
@@ -85,7 +91,7 @@ handoff-models: handoff-start
 	@set -e; for pair in $(HANDOFF_CORNERS); do \
 	  corner=$${pair%%:*}; \
 	  echo "timing model of pincoya_amo at $$corner"; \
-	  HANDOFF_CORNER=$$corner HANDOFF_ODB=build/top/final.odb HANDOFF_SPEF=build/top/final.spef \
+	  HANDOFF_CORNER=$$corner HANDOFF_ODB=$(HANDOFF_TOP_BUILD)/final.odb HANDOFF_SPEF=$(HANDOFF_TOP_BUILD)/final.spef \
 	  HANDOFF_LIBS="$(call asap7_libs,$${pair##*:}) build/amo_slice/views/amo_slice_$$corner.lib $(HANDOFF_SRAM_LIB)" \
 	  HANDOFF_SDC=constraints/pincoya_amo/views.sdc HANDOFF_OUT=$(HANDOFF_TOP) \
 	    $(HANDOFF_LAYOUT) flow/handoff/timing_model.tcl > $(HANDOFF_LOGS)/model_$$corner.log 2>&1 \
@@ -105,12 +111,12 @@ yosys -q -l $(HANDOFF_LOGS)/rtl_$(1).log -p "read_liberty -lib $(HANDOFF_RTL_CEL
 endef
 
 handoff-rtl-ports:
-	$(call handoff_rtl_ports,pincoya_amo,design.json)
+	$(call handoff_rtl_ports,pincoya_amo,$(HANDOFF_TOP_DESIGN))
 	$(call handoff_rtl_ports,amo_slice,designs/amo_slice.json)
 
 # abstracts against the RTL's ports, the final databases and the bump map
 handoff-check-lef: handoff-rtl-ports
-	$(call handoff_run,check_lef_pincoya_amo,HANDOFF_TOP=pincoya_amo HANDOFF_DEF=build/top/final.def \
+	$(call handoff_run,check_lef_pincoya_amo,HANDOFF_TOP=pincoya_amo HANDOFF_DEF=$(HANDOFF_TOP_BUILD)/final.def \
 	  HANDOFF_LEFS='$(HANDOFF_KIT_LEFS) $(HANDOFF_SLICE)/amo_slice.lef $(HANDOFF_SRAM_LEF) $(HANDOFF_TOP)/pincoya_amo.lef' \
 	  HANDOFF_RTL_PORTS=$(HANDOFF_LOGS)/rtl_pincoya_amo.json HANDOFF_OBSTRUCTED='M1 M2 M3 M4 M5 M6 M7 M8' \
 	  HANDOFF_SUPPLIES='VDD VDD_SW VSS' HANDOFF_SUPPLY_LAYER=M9 HANDOFF_BUMPS=$(HANDOFF_TOP)/pincoya_amo_bumps.csv \
@@ -137,7 +143,7 @@ handoff-check-liberty: handoff-rtl-ports
 # and goes on where it cannot place a line, so any warning or error after the
 # read starts (FLW-0953) fails the check.
 handoff-check-upf:
-	$(call handoff_run,check_upf,HANDOFF_ODB=build/top/final.odb HANDOFF_UPF=$(HANDOFF_TOP)/pincoya_amo.upf \
+	$(call handoff_run,check_upf,HANDOFF_ODB=$(HANDOFF_TOP_BUILD)/final.odb HANDOFF_UPF=$(HANDOFF_TOP)/pincoya_amo.upf \
 	  $(HANDOFF_LAYOUT) flow/handoff/check_upf.tcl)
 	@if sed -n '/FLW-0953/,$$p' $(HANDOFF_LOGS)/check_upf.log | grep -E '^\[(WARNING|ERROR)|^Error'; then \
 	  echo "handoff: the UPF was not read cleanly"; exit 1; fi
