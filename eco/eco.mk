@@ -138,3 +138,9 @@ eco-record-field-before: $(ECO_DESIGN)
 	$(ECO_BEFORE)/obj/pincoya_tb +test=same_address +seed=2 +period_ns=0.941 > $(ECO_BEFORE)/run.log 2>&1
 	grep '^FIGURE' $(ECO_BEFORE)/run.log
 	grep -qx 'BENCH PASS' $(ECO_BEFORE)/run.log
+
+# the crosstalk bound on the ECO's netlists and sign-off extraction
+.PHONY: eco-crosstalk
+eco-crosstalk:
+	$(MAKE) crosstalk $(ECO_CHECKS) FINAL_TOP_FAST_SPEF=build/signoff/pincoya_amo_eco/parasitics/FF.spef \
+	  CROSSTALK_BUILD=$(ECO_BUILD)/crosstalk
