@@ -259,3 +259,102 @@ are stages of the flow.
        plan's size is corrected: 142,316 functional instances, 386,427 with
        taps, fill and decap.
      - Run record Placed instances of the final route
+
+Release 1.2
+-----------
+
+The change of the bank map in release 1.2 (design plan, Release 1.2 as an ECO)
+was reviewed twice. A review of the change's request found E1 to E5 before any
+work. The plan for the ECO was then reviewed by a reviewer with no part in it,
+given the statement, the plan and the interface specification, who worked
+concrete cases through it and found the rows from V1 on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A thirteenth testbench run for the record-field stimulus fails the
+       command's ``design`` check, which allows twelve runs.
+     - serious
+     - The stimulus is a second measured phase of the ``same_address`` run,
+       after that run's own window, with its own figure line.
+     - The ECO configuration's ``design`` check in CI, and the goal on
+       ``bench_record_field_atomics_per_cycle``
+   * - E2
+     - A test patch that changes only the map leaves the expected ID at
+       0x414D4F01, so ``resets`` and ``regport`` fail on the ECO. The four-state
+       power cut compiles the base reference package and checks bank ``k``
+       where the ECO sends ``offset_of(k, w)`` to slice ``k`` XOR ``w[2:0]``.
+     - serious
+     - The test patch also sets ``ID_VALUE``, and every script that judges the
+       ECO takes the bench files from the patched copy.
+     - ``resets``, ``regport`` and the power cut on the ECO's netlist
+   * - E3
+     - Copying the changed registers' fan-in cones from a new synthesis copies
+       the dispatch arbiters (about 350 cells), leaves the old ones live, and
+       leaves 12 ``spare_bank`` inputs to repair for hold again.
+     - serious
+     - The smallest edit at the offset nets, proved by ``equiv`` and ``rtl``.
+     - The ECO's ``frozen`` figures and its ``equiv`` and ``rtl`` checks
+   * - E4
+     - CI judged only the ECO's ``lock``, ``design`` and ``bench``, so mutants
+       over the changed select and its coverage would first be seen outside CI.
+     - minor
+     - CI runs the ECO configuration's ``mutants`` and ``coverage`` in place of
+       the base top's.
+     - CI
+   * - E5
+     - An extra testbench does not count at a release, so a release run shows
+       the same surviving mutants.
+     - minor
+     - The catches of the extra testbenches come from whole runs without
+       ``--release`` at the release commit, and the records say so.
+     - Those runs, in the run record Release 1.2
+   * - V1
+     - Four ports walk consecutive 8-byte words, starting one word apart
+       (port ``p`` at offsets ``8 * (65536 p + p + n)``). Under release 1.1's
+       map the four requests of a cycle always hit four banks. Under release
+       1.2's, port 0 at 0x0000F8 and port 1 at 0x080100 both select bank 4, and
+       the stream runs at about 3.4 atomics a cycle. The plan claimed the
+       record-field gain alone.
+     - serious
+     - The trade is stated in the plan and in the interface specification's
+       throughput table, and a unit-stride phase records its figure for both
+       maps. The map stays the one that the tile's integration asked for: a
+       sum modulo 8 needs an adder on the select path that the ECO's setup
+       margin does not hold.
+     - ``same_address`` (its unit-stride phase, 3.415 with the ECO and 4.000
+       with release 1.1's RTL and map)
+   * - V2
+     - The plan said only that bit 1 of the read data register gets the ID
+       terms added. If the OR2 stood below the register's reset and write
+       gating, a synchronous ``rrst_n`` in the access state with a read of
+       ``ID`` pending, or a write to ``ID``, would load 0x00000002 instead of 0.
+     - minor
+     - The plan names the added term as the one that loads ``read_value`` for
+       the ``ID`` address (the access state, a read, out of reset).
+     - The ECO's ``equiv`` and ``rtl`` checks, and ``regport`` and ``resets``
+       on the ECO's netlist
+   * - V3
+     - The interface specification's revisions said that nothing else changes,
+       while the ordering rule is stated per bank. A store to 0x048 then a flag
+       at 0x008 from one port executed in order under release 1.1 (both bank 1)
+       and in either order under release 1.2 (banks 0 and 1).
+     - minor
+     - The revisions give the example and say that a master that needs the
+       order waits for the first reply.
+     - Interface specification, section Revisions
+   * - V4
+     - The directed case's comment says that bank 2 word 5 is offset 0x150,
+       which under release 1.2 is bank 7.
+     - minor
+     - The case file is part of the released testbench and stays as it is. The
+       test patch reads a case's offsets by release 1.1's map, so the case
+       keeps its bank and word.
+     - ``case=two_ports_one_word`` on the ECO

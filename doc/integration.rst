@@ -94,6 +94,16 @@ Sign-off met all budgets in the three modes. Its worst setup slack, +61.2 ps at
 SS, is on a path from ``ls_req_valid`` to the translation's fault credits. The
 worst router input has +73.7 ps in flat timing.
 
+Bank map
+--------
+
+From release 1.2, bank ``k`` holds the offsets whose bits 5:3 XOR bits 8:6 equal
+``k``, at word address offset bits 21:6 (interface specification, section Bank
+ports). Every other master of the local-store banks, the tile's own load and store
+path among them, must use the same map, or it will find another word than the one
+that this block updated. Release 1.1 used offset bits 5:3 alone. The ``ID``
+register tells the two apart (0x414D4F02 from release 1.2, 0x414D4F01 before).
+
 Clocks
 ------
 

@@ -64,8 +64,9 @@ high, the request must be held unchanged until it transfers.
    * - ``rtr{p}_req_offset``
      - in
      - 22
-     - Byte offset into the 4 MiB local store. Bits 5:3 select the bank, bits 21:6
-       the 64-bit word in it, and bits 2:0 must be zero.
+     - Byte offset into the 4 MiB local store. Bits 5:3 XOR bits 8:6 select the
+       bank (see `Bank ports`_), bits 21:6 the 64-bit word in it, and bits 2:0
+       must be zero.
    * - ``rtr{p}_req_opcode``
      - in
      - 4
@@ -225,10 +226,38 @@ The throughput figures hold while every reply port is ready. While one port's
 reply ready is low, its replies can fill the reply buffers and stall the other
 ports, and they resume when it rises again.
 
+Where two ports present requests for one bank, one waits, so the rate of a
+traffic pattern follows from the bank map (`Bank ports`_). The testbench
+measures two patterns, each with four ports at full rate and every reply port
+ready:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pattern
+     - Release 1.1 map
+     - Release 1.2 map
+   * - Record field: each port adds to one 8-byte field of consecutive 64-byte
+       records, the ports starting on records two apart
+     - 1.0 atomics a cycle
+     - 4.0 atomics a cycle
+   * - Unit stride: each port adds to consecutive 8-byte words, the ports
+       starting one word apart
+     - 4.0 atomics a cycle
+     - 3.4 atomics a cycle
+
+Under the release 1.2 map two unit-stride streams meet on one bank whenever one
+has crossed a 64-byte boundary and the other has not (offsets 0x0000F8 and
+0x080100 both select bank 4).
+
 Bank ports
 ----------
 
-Bank ``k`` (``k`` = 0 to 7) serves offsets whose bits 5:3 equal ``k``. Its ports are
+Bank ``k`` (``k`` = 0 to 7) serves the offsets whose bits 5:3 XOR bits 8:6 equal
+``k``, and the word address on its ports is offset bits 21:6. Each offset
+therefore maps to exactly one bank and word, and one field of consecutive 64-byte
+records (offsets ``64 * r + f``) is spread over the eight banks. A misaligned or
+unsupported request goes to the slice of the bank that this map gives. Its ports are
 driven by slice ``k`` through isolation clamps, so every output below is 0 while
 the clamps are set.
 
@@ -453,7 +482,7 @@ raises ``reg_ack`` when the access is done (with ``reg_rdata`` valid while
    * - 0x018
      - ``ID``
      - read
-     - 0x414D4F01.
+     - 0x414D4F02.
 
 Bits that the table does not name read 0. Reads of other addresses return 0, and writes to them or to ``STATUS`` and ``ID``
 are acknowledged and ignored. ``reg_ack`` rises two ``rclk`` edges after
@@ -543,3 +572,26 @@ Test
        16 and 17 the top's ``clk`` registers and 18 its ``rclk`` registers.
 
 Both are 0 in functional operation. Scan shift runs both clocks at 100 MHz.
+
+Revisions
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Bank of an offset
+     - ``ID``
+   * - 1.0 and 1.1
+     - offset bits 5:3
+     - 0x414D4F01
+   * - 1.2
+     - offset bits 5:3 XOR bits 8:6
+     - 0x414D4F02
+
+Everything else at the ports and registers is the same in all three releases.
+The ordering rule of `Ordering and atomicity`_ is stated per bank, so the pairs
+of offsets that it orders follow the map. A store to 0x048 and a store to 0x008
+from one port are both in bank 1 under the release 1.1 map and execute in order,
+while under the release 1.2 map they are in banks 0 and 1 and their order is
+free. A master that needs the order waits for the first reply.

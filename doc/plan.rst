@@ -69,7 +69,8 @@ slice positions are described under `Floorplan`_.
    * - 1
      - West end of the spine
      - Dispatch. For each slice, a round-robin choice among the ports whose head
-       request selects it (offset bits 5:3), if the slice has a queue credit. The
+       request selects it (offset bits 5:3 XOR 8:6, decoded as the request is
+       registered), if the slice has a queue credit. The
        grant gives the request its port's next 5-bit sequence number.
    * - 2
      - Slice
@@ -884,3 +885,104 @@ Each target that is not met stands in the pending list with its best figure.
 All five are met by the layouts of commit edf97a3 in whole sign-off runs (run
 record Power and area recovery, section Sign-off of release 1.1): 60.05 mW,
 4.551 mW, 118,447 instances, 2,034.1 um2 and 6,076.8 um2.
+
+Release 1.2 as an ECO
+~~~~~~~~~~~~~~~~~~~~~
+
+With bank ``k`` serving offset bits 5:3 = ``k``, four ports that update one
+8-byte field of consecutive 64-byte records all select one slice, and the block
+completes about one atomic a cycle where the statement promises four across
+banks. Release 1.2 selects the bank by offset bits 5:3 XOR bits 8:6 and keeps
+the word address at offset bits 21:6, so the map stays one to one and a field of
+eight consecutive records covers all eight banks. The ``ID`` register reads
+0x414D4F02. Nothing else at the ports changes (interface specification, section
+Revisions).
+
+The change is made as an ECO on the routed top of release 1.1. The slices keep
+their layout, views and sign-off, the base RTL and testbench stay as released,
+and make rebuilds the release 1.1 database from them. The RTL change (the
+ingress's select and ``BLOCK_ID``) and the testbench change (the reference
+package's map and expected ID, and a record-field phase) are patches that make
+applies to a copy of the sources. The ECO has its own sign-off configuration,
+with the top's limits, the patched copy as its design and bench, and the
+release 1.1 database as its frozen start.
+
+The edit is the smallest one that gives the patched RTL's function:
+
+- In each of the four ingresses, offset bits 5:3 reach the slice select's
+  multiplexer and the spare entry's bank register (through the spare entry's
+  hold buffers) from one net, where the port's input buffers end. An XOR2 with
+  offset bit 8:6 is put on that net ahead of both loads, and the hold buffers
+  stay. Twelve XOR2 cells. Offset bit 8:6 is taken after the port's own buffer,
+  or from a new port buffer where the port drives a hold buffer of the request
+  register instead (two of the twelve), so that the XOR does not wait for it.
+- The read data register of the register port takes ``BLOCK_ID`` when its
+  access enable is up and the term that loads ``read_value`` for the ``ID``
+  address is true (the access state, a read, out of reset). The netlist already
+  holds both terms, so bit 0 is gated off by them (an OA21) and bit 1 gets them
+  added (a NOR2 and an OR2). Three cells.
+- A spare bank register whose hold slack at FF falls under 10 ps with the new
+  path gets one delay cell ahead of its hold buffers.
+
+- The leaf buffer that drives the SRAM's clock pin goes from BUFx6f to BUFx8.
+  The SRAM's 25 fF pin joins the leaf of the nearest register after the tree is
+  built, and the leaf was sized for its 14 registers alone, so its slew at TT
+  reached 58.7 ps against the kit's 60 ps (run record Release 1.2). The buffer
+  keeps its place and the rest of the tree is unchanged.
+
+Copying the changed registers' fan-in cones from a new synthesis would bring a
+second copy of the dispatch arbiters, because every grant feeds ``head_select``
+through ``head_pop``, so it is not used. Sign-off's equivalence of the edited
+netlist with the resynthesized patched RTL, and its comparison with the patched
+RTL, prove the edit.
+
+The XOR lengthens the path from each router offset input to the head entry's
+slice select by one gate. It is taken in SLVT, which brings the worst setup slack
+of these paths at SS to +37 ps at the ECO's global route against the +25 ps kept
+as margin (+26 ps with an LVT XOR). The kit's fast RVT library lacks one of the
+XOR's arc groups, which the timer then passes by, so RVT is not used. The twelve
+cells move the block's SLVT share by less than 0.01%. The new cells are placed next to their
+pins with every cell of the start locked, the fillers and decaps under them are
+taken out and filled again around them, and the changed nets alone are routed
+again with the other wires held. The layout is then filled and extracted by the
+stock flow's last stage. The whole stage runs at a pinned thread count and
+repeats exactly.
+
+Targets of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+   * - Cells added by the ECO (``cells_added``)
+     - at most 100 (the edit is about 15)
+   * - Nets rerouted by the ECO (``nets_rerouted``)
+     - at most 500
+   * - Atomics a cycle on the record-field phase
+       (``bench_record_field_atomics_per_cycle``)
+     - at least 4.0
+   * - Setup slack at SS of the top in each mode, and of the flat timing
+     - at least +25 ps
+   * - Hold slack in every mode and corner
+     - 0 ps or more
+   * - Block power on the workload
+     - at most 65.0 mW (release 1.1's target)
+   * - Standard-cell area of the top
+     - at most 6,900 um2 (release 1.1's target)
+
+The first four stand as goals in the ECO's sign-off configuration, with the two
+targets of release 1.1, and the flat timing is judged by the project's own
+script on the ECO's netlists.
+
+The map trades one traffic pattern for another. Four ports that walk
+consecutive 8-byte words one word apart never meet under release 1.1's map, and
+meet on one bank under release 1.2's whenever one port has crossed a 64-byte
+boundary and another has not. The testbench's unit-stride phase measures 3.4
+atomics a cycle for that pattern with the ECO, against 4.0 with release 1.1's
+RTL and map, and the record-field phase 4.0 against 1.0. The unit-stride figure
+is recorded and not held to a target, because the statement's four atomics a
+cycle are across banks. A sum of the two fields modulo 8 would keep both
+patterns near four, but it needs a 3-bit adder on the select path, which the
+setup margin of the ECO does not leave room for.
