@@ -408,11 +408,18 @@ also has no power model of its own, and the power counted for it (see `Bumps and
 supply current`_) overstates its share of the VDD current and of the drop near
 it.
 
-No check of the block takes crosstalk into account. Sign-off times the layout
-on its extraction without coupling, and from release 1.1 the top's repair no
-longer buffers nets into and over the slices against switching neighbours.
-The wires of the spine cross the slices on M7 only, side by side, and a
-chip-level noise analysis should include them.
+Sign-off times the layout on its extraction without coupling, and from release
+1.1 the top's repair no longer buffers nets into and over the slices against
+switching neighbours. The project's own bound (``make eco-crosstalk``; run record
+Release 1.2, section Crosstalk) fails on release 1.2: with the coupling at twice
+its value the flat setup slack at SS is -52.0 ps (``rtr3_req_tag[6]`` to
+``u_ingress3.head_data[70]``, through two weak hold cells), with none the hold
+slack at FF is -0.3 ps at a router input, and 53 clock, reset, scan-enable and
+clock-gate-enable nets have a coupling bump over 25% of VDD (worst 49.1%, a scan
+enable net). No cure was applied. The router input and output paths at the
+west edge are the ones most exposed, and a chip-level noise analysis should
+include them and the spine's wires, which cross the slices on M7 only, side by
+side.
 
 Sign-off runs the DRC deck on 141 of the die's 703 windows of 10 um, drawn with
 its default seed. On release 1.1 it found no violation, and 51,734 markers in

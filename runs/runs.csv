@@ -53,3 +53,8 @@ release_1_1_record,pincoya_amo,signoff,61.2,0,8.8,0,0,6077,edf97a3,whole run wit
 release_1_1_release,amo_slice,signoff,52.0,0,5.4,0,0,2034,fbd9250,whole run with --release on a clean clone: SIGNOFF PASS; record 23 of 23 equal to runs/signoff.csv; power 4.551 mW
 release_1_1_release,pincoya_amo,signoff,61.2,0,8.8,0,0,6077,fbd9250,whole run with --release on a clean clone: SIGNOFF PASS; record 24 of 24 equal to runs/signoff.csv; make signoff exit 0 in 1992 s at 12 jobs; make handoff exit 0 in 35 s
 release_1_1_drc_full,pincoya_amo,drc,,,,,0,6077,fbd9250,make top-drc-full on the release run layout: exit 0 in 5404 s at 10 jobs; 24807 markers in 14 of the 16 known stock rules and 47 inside kit cells; no rule beyond a stock block's
+release_1_2_record,pincoya_amo_eco,signoff,61.1,0,8.8,0,0,6079,7f8d500,make eco-signoff with --record: SIGNOFF PASS with the release 1.2 goals; 17 cells added; 47 nets rerouted; block 60.07 mW; record-field 4.000 atomics a cycle; make eco-checks all pass
+release_1_2_crosstalk,pincoya_amo,crosstalk,-72.7,,-0.4,,,6077,7f8d500,make crosstalk on release 1.1 with sign-off extraction: setup bound -72.7 ps (func); hold at 0x -0.4 ps; 52 glitch nets over 25% VDD; fails
+release_1_2_eco_crosstalk,pincoya_amo_eco,crosstalk,-52.0,,-0.3,,,6079,7f8d500,make eco-crosstalk: setup bound -52.0 ps (func) and -54.5 ps (slices_off); hold at 0x -0.3 ps (slices_off); 53 glitch nets over 25% VDD; fails; no cure applied
+release_1_2_release,amo_slice,signoff,52.0,0,5.4,0,0,2034,d5905fe,whole run with --release on a clean clone: SIGNOFF PASS; record 23 of 23 equal to runs/signoff.csv
+release_1_2_release,pincoya_amo_eco,signoff,61.1,0,8.8,0,0,6079,d5905fe,whole run with --release on a clean clone: SIGNOFF PASS; record 26 of 26; make signoff exit 0 in 1773 s at 10 jobs; make handoff exit 0 in 40 s
