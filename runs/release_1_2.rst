@@ -27,6 +27,11 @@ instances. The ECO's sign-off figures: 17 cells added, 1 resized, 47 nets
 rerouted, setup +61.1 ps and hold +8.8 ps at the top, 60.07 mW, 6,079.2 um2 of
 cells, 4.000 record-field atomics a cycle.
 
+CI (``.ci/run``, the test command ``make ci``) passed 5 of 5 steps on a clean
+clone of commit d90db2b, which differs from d5905fe in records and documents
+only, with an empty ``HOME``, in 679 s against the 727 s recorded before the
+change.
+
 The ECO
 -------
 
