@@ -45,7 +45,7 @@ ECO_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/pincoya_amo/config.mk WORK_HOME=
   NUM_CORES=$(ECO_THREADS) SLICE_VIEWS=$(abspath $(ECO_SLICE_VIEWS)) SLICE_GDS=$(abspath build/amo_slice/final.gds)
 ECO_RESULTS = $(ECO_BUILD)/orfs/results/asap7/pincoya_amo/base
 ECO_REPORTS = $(ECO_BUILD)/orfs/reports/asap7/pincoya_amo/base
-ECO_LAYOUT_SCRIPTS = $(wildcard flow/eco/*.tcl)
+ECO_LAYOUT_SCRIPTS = $(wildcard flow/eco/*.tcl flow/eco/*.tsv)
 
 $(ECO_BUILD)/layout.inputs: build/top/routed.odb FORCE
 	$(call stamp,$@,build/top/routed.odb build/top/routed.sdc build/top/orfs/outline.mk $(ECO_LAYOUT_SCRIPTS) \
@@ -144,3 +144,9 @@ eco-record-field-before: $(ECO_DESIGN)
 eco-crosstalk:
 	$(MAKE) crosstalk $(ECO_CHECKS) FINAL_TOP_FAST_SPEF=build/signoff/pincoya_amo_eco/parasitics/FF.spef \
 	  CROSSTALK_BUILD=$(ECO_BUILD)/crosstalk
+
+# trial sizes for the crosstalk stage's tables, on the ECO's bound runs
+.PHONY: eco-crosstalk-sizes
+eco-crosstalk-sizes:
+	$(MAKE) crosstalk-sizes $(ECO_CHECKS) FINAL_TOP_FAST_SPEF=build/signoff/pincoya_amo_eco/parasitics/FF.spef \
+	  CROSSTALK_BUILD=$(ECO_BUILD)/crosstalk CROSSTALK_ROOM_DB=$(ECO_BUILD)/routed.odb

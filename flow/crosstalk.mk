@@ -121,3 +121,37 @@ $(CROSSTALK_BUILD)/glitch/nets.tsv: $(addsuffix results.tsv,$(CROSSTALK_FAST)) $
 	  || { cat $(dir $@)glitch.log; exit 1; }
 	@cat $(dir $@)glitch.log
 	mv $@.new $@
+
+# Trial sizes for the cures of a failed bound, on this layout's bound runs:
+# the room of each cell in its row, the drive resistance of each cell at FF,
+# sizes on the late paths of func and then slices_off at SS on the bound's
+# extraction up to CROSSTALK_SIZE_TARGET ps, and driver sizes for the glitch
+# nets. The ECO's cure tables (flow/eco/crosstalk_*.tsv) were chosen with these
+# trials on the ECO without its crosstalk stage and again with its first
+# cures. They help to choose and judge nothing: make eco-crosstalk judges.
+CROSSTALK_ROOM_DB ?= build/top/routed.odb
+CROSSTALK_SIZE_TARGET ?= 10
+CROSSTALK_SIZES = $(CROSSTALK_BUILD)/sizes
+
+# $(call crosstalk_sizing,MODE,START)
+define crosstalk_sizing
+$(FLAT_ENVIRONMENT) TOP_SPEF=$(CROSSTALK_BUILD)/$(1)-slow-bound/top.spef SLICE_SPEF=$(CROSSTALK_BUILD)/$(1)-slow-bound/slice.spef \
+  TIMING_MODE=$(1) TIMING_CORNER=slow TIMING_SDC=$(TARGETS_SDC_DIR)/$(1).sdc TIMING_OUT=$(CROSSTALK_SIZES)/$(1)/ \
+  TIMING_LIBS='$(call corner_libs,SS)' SIZE_TARGET=$(CROSSTALK_SIZE_TARGET) SIZE_ROOM=$(CROSSTALK_SIZES) SIZE_START=$(2) \
+  $(TARGETS_STA) flow/crosstalk/sizing/size_paths.tcl > $(CROSSTALK_SIZES)/$(1)/session.log 2>&1 \
+  || { tail -20 $(CROSSTALK_SIZES)/$(1)/session.log; exit 1; }
+endef
+
+.PHONY: crosstalk-sizes
+crosstalk-sizes:
+	mkdir -p $(CROSSTALK_SIZES)/func $(CROSSTALK_SIZES)/slices_off
+	ROOM_DB=$(CROSSTALK_ROOM_DB) ROOM_OUT=$(CROSSTALK_SIZES) $(TARGETS_STA) flow/crosstalk/sizing/room.tcl \
+	  > $(CROSSTALK_SIZES)/room.log 2>&1 || { tail -20 $(CROSSTALK_SIZES)/room.log; exit 1; }
+	TIMING_LIBS='$(call corner_libs,FF)' DRIVE_OUT=$(CROSSTALK_SIZES)/drive_FF.txt $(TARGETS_STA) \
+	  flow/crosstalk/sizing/drive.tcl > $(CROSSTALK_SIZES)/drive.log 2>&1 || { tail -20 $(CROSSTALK_SIZES)/drive.log; exit 1; }
+	$(call crosstalk_sizing,func,)
+	$(call crosstalk_sizing,slices_off,$(CROSSTALK_SIZES)/func/sizes.txt)
+	cat $(CROSSTALK_SIZES)/func/size_paths.log $(CROSSTALK_SIZES)/slices_off/size_paths.log
+	python3 flow/crosstalk/sizing/glitch_sizes.py --build $(CROSSTALK_BUILD) --modes '$(TIMING_MODES)' \
+	  --top-spef $(FINAL_TOP_FAST_SPEF) --slice-spef $(FINAL_SLICE_FAST_SPEF) --drive $(CROSSTALK_SIZES)/drive_FF.txt \
+	  --room $(CROSSTALK_SIZES) --out $(CROSSTALK_SIZES)/glitch

@@ -264,6 +264,9 @@ remove_fillers
 # clock slew at TT on the SRAM's leaf
 source [file join [file dirname [info script]] clock_slew.tcl]
 
+# cures of the crosstalk bound
+source [file join [file dirname [info script]] crosstalk.tcl]
+
 set start_status [dict create]
 foreach inst [$block getInsts] {
   if {[lsearch -exact $added_insts $inst] >= 0} continue
