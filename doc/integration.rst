@@ -411,15 +411,20 @@ it.
 Sign-off times the layout on its extraction without coupling, and from release
 1.1 the top's repair no longer buffers nets into and over the slices against
 switching neighbours. The project's own bound (``make eco-crosstalk``; run record
-Release 1.2, section Crosstalk) fails on release 1.2: with the coupling at twice
-its value the flat setup slack at SS is -52.0 ps (``rtr3_req_tag[6]`` to
-``u_ingress3.head_data[70]``, through two weak hold cells), with none the hold
-slack at FF is -0.3 ps at a router input, and 53 clock, reset, scan-enable and
-clock-gate-enable nets have a coupling bump over 25% of VDD (worst 49.1%, a scan
-enable net). No cure was applied. The router input and output paths at the
-west edge are the ones most exposed, and a chip-level noise analysis should
-include them and the spine's wires, which cross the slices on M7 only, side by
-side.
+Release 1.2, section Crosstalk) passes on release 1.2 for timing: with the
+coupling at twice its value (three times beside much sharper neighbours) the
+flat setup slack at SS is +10.1 ps in func and +13.2 ps in slices_off, and with
+none the hold slack at FF is +3.5 ps or more in every mode. The ECO's crosstalk
+stage got it there by resizing 68 drivers and hold cells in place and routing 42
+reset, scan-enable and clock-gate-enable nets at twice the spacing. Three
+clock-gate-enable nets still have a coupling bump over 25% of VDD in the
+project's screen: ``net22280`` (26.1%) and ``_12953_`` (25.4%) at the top, and
+``_04654_`` inside every slice (25.5%), whose layout is release 1.1's. A bump
+on a clock gate's enable reaches the gated clock only if it lasts through the
+gate's latch while the clock is low, which the screen does not judge. The
+router input and output paths at the west edge are the ones most exposed, and
+a chip-level noise analysis should include them and the spine's wires, which
+cross the slices on M7 only, side by side.
 
 Sign-off runs the DRC deck on 141 of the die's 703 windows of 10 um, drawn with
 its default seed. On release 1.1 it found no violation, and 51,734 markers in

@@ -930,6 +930,19 @@ The edit is the smallest one that gives the patched RTL's function:
   reached 58.7 ps against the kit's 60 ps (run record Release 1.2). The buffer
   keeps its place and the rest of the tree is unchanged.
 
+- The cures of the crosstalk bound (run record Release 1.2, section
+  Crosstalk), as a stage of their own (``flow/eco/crosstalk.tcl``) with two
+  tables. Drivers on the late paths of the bound, one hold cell of the hold
+  miss and the drivers of the glitch nets are resized where they stand, each
+  growing to the right into fill only, so that no cell of the start moves
+  (``flow/eco/crosstalk_cells.tsv``, 68 cells). The glitch nets that no driver
+  size brings under the limit are routed again at twice the spacing, kept on M4
+  to M7, where their long runs lie, and on all layers for the 13 that need it
+  there too (``flow/eco/crosstalk_nets.tsv``, 42 nets). Twice the spacing on
+  every layer for all of them made the router move over 350 neighbours and
+  broke the 500 nets of ``nets_rerouted``. The cures add no cell; they are
+  counted in ``cells_resized`` and ``nets_rerouted``.
+
 Copying the changed registers' fan-in cones from a new synthesis would bring a
 second copy of the dispatch arbiters, because every grant feeds ``head_select``
 through ``head_pop``, so it is not used. Sign-off's equivalence of the edited

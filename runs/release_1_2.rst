@@ -11,32 +11,40 @@ RTL and testbench are release 1.1's, and the changes to them are the patches in
 Release run
 -----------
 
-On a clean clone of commit d5905fe, with ``build`` a link to an empty folder,
-``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=10`` rebuilt release 1.1's
-slice and top, ran the slice's ``signoff run --release`` (SIGNOFF PASS, record
-23 of 23 equal to ``runs/signoff.csv``), applied the ECO, ran the ECO
-configuration's ``signoff run --release`` (SIGNOFF PASS, record 26 of 26) and the
-project's scripts on the ECO's netlists, and exited 0 in 1,773 s. ``make
-handoff`` then exited 0 in 40 s. The ECO's record comes from ``make eco-signoff
-SIGNOFF_FLAGS=--record SIGNOFF_JOBS=10`` at commit 7f8d500 (SIGNOFF PASS, 19 min),
-and ``make eco-checks`` there passed: flat timing 96 of 96 (setup +47.7 ps,
-hold +5.8 ps), targets 33 of 33 (slice utilization at the floorplan 58.5%,
-channels 7.98 and 10.416 um), the top's floorplan check, isolation 37 of 37,
-scan 19 of 19, reset 12 of 12, power cut 38 of 38 and 118,464 functional
-instances. The ECO's sign-off figures: 17 cells added, 1 resized, 47 nets
-rerouted, setup +61.1 ps and hold +8.8 ps at the top, 60.07 mW, 6,079.2 um2 of
-cells, 4.000 record-field atomics a cycle.
+Release 1.2 without the crosstalk stage: on a clean clone of commit d5905fe,
+with ``build`` a link to an empty folder, ``make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_JOBS=10`` rebuilt release 1.1's slice and top, ran the slice's
+``signoff run --release`` (SIGNOFF PASS, record 23 of 23 equal to
+``runs/signoff.csv``), applied the ECO, ran the ECO configuration's ``signoff
+run --release`` (SIGNOFF PASS, record 26 of 26) and the project's scripts on the
+ECO's netlists, and exited 0 in 1,773 s. ``make handoff`` then exited 0 in 40
+s. CI (``.ci/run``, the test command ``make ci``) passed 5 of 5 steps on a clean
+clone of commit d90db2b, with an empty ``HOME``, in 679 s against the 727 s
+recorded before the change.
 
-CI (``.ci/run``, the test command ``make ci``) passed 5 of 5 steps on a clean
-clone of commit d90db2b, which differs from d5905fe in records and documents
-only, with an empty ``HOME``, in 679 s against the 727 s recorded before the
-change.
+With the crosstalk stage (section Crosstalk), at commit 062268d on a build
+rebuilt from empty: ``make signoff-slice SIGNOFF_JOBS=8`` gave SIGNOFF PASS
+(setup +52.0 ps, hold +5.4 ps, 2,034.1 um2, 4.551 mW, as release 1.1), and
+``make eco-signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=10`` gave SIGNOFF PASS for
+``pincoya_amo_eco`` with every goal met, in 22 minutes. Its figures: 17 cells
+added, 69 resized (the clock leaf and the crosstalk stage's 68), no cell moved
+or removed, 396 nets rerouted, setup +61.2 ps and hold +8.9 ps at the top,
+60.06 mW, 6,080.9 um2 of cells, 4.000 record-field atomics a cycle, mutants 30
+of 30 and 20 of 20, clock slew at TT 49.883 ps. ``make eco-checks`` there
+passed: flat timing 96 of 96 (setup +47.7 ps, hold +5.8 ps), targets 33 of 33
+(slice utilization at the floorplan 58.5%, channels 7.98 and 10.416 um, SLVT
+2.25% of the block, clock insertion 421.0 ps and skew 44.4 ps at SS), the top's
+floorplan check, isolation 37 of 37, scan 19 of 19, reset 12 of 12, power cut
+38 of 38 and 118,464 functional instances. An earlier whole run, of a trial
+with a wider spacing on every layer, failed the goal ``nets_rerouted`` (575
+against at most 500) and ``levels`` (no slice sign-off in that build); section
+Crosstalk gives the trial.
 
 The ECO
 -------
 
 ``make eco-layout`` runs ``flow/eco/eco.tcl`` in the stock flow's environment
-on a copy of release 1.1's routed top, at 8 threads. It takes about 10 s, and
+on a copy of release 1.1's routed top, at 8 threads. It takes under 30 s, and
 its list of changes (``build/eco/layout/changes.txt``) came out the same in
 every run. The edit, as the list gives it:
 
@@ -61,6 +69,11 @@ every run. The edit, as the list gives it:
    * - Leaf buffer of the SRAM's clock, ``clkbuf_leaf_78_clk``
      - resized from ``BUFx6f_ASAP7_75t_L`` to ``BUFx8_ASAP7_75t_L``
      - 2 rerouted
+   * - Cures of the crosstalk bound (section Crosstalk): drivers and hold
+       cells resized in place, glitch nets at twice the spacing
+     - 68 resized (``flow/eco/crosstalk_cells.tsv``)
+     - 42 spaced (``flow/eco/crosstalk_nets.tsv``), the resized cells' nets
+       rerouted
 
 The first version took offset bit 8:6 straight from the port. Sign-off's
 electrical check then failed on 12 ports that meet logic with no buffer
@@ -159,15 +172,154 @@ nets are scan enable ``net19012`` (49.1%, an ``HB1xp67`` driving 6.1 fF of which
 65% is coupling) and the slice reset nets ``net21534`` and ``net21533`` (48.2%
 and 46.4%, inverters driving 18 to 21 fF of which 56 to 65% is coupling).
 
-No cure is applied in release 1.2. The ECO reroutes none of the worst path's
-nets, yet its bound on that path is 20.7 ps better than release 1.1's; the
-cause of that difference (the two extractions, or the edges that choose the
-threefold coupling) was not traced. The causes
-above (weak hold cells and inverters driving wires with a high share of
-coupling) point to the cures: larger drive on those cells with the hold
-margin kept, and wider spacing or another layer on the named nets. Neither was
-tried. The setup bound, the hold bound at zero coupling and the 53 glitch nets
-stay open as weaknesses of release 1.2, with the figures above.
+The ECO's numbers above are from its layout without the crosstalk stage, at
+commit 7f8d500; the layout of commit 4fd24ba, rebuilt from a clean build
+folder, gave the same figures. Its bound on the worst path is 20.7 ps
+better than release 1.1's although the ECO reroutes none of that path's nets;
+the cause of that difference (the two extractions, or the edges that choose
+the threefold coupling) was not traced.
+
+Cures in the ECO
+~~~~~~~~~~~~~~~~
+
+The ECO now has a crosstalk stage (``flow/eco/crosstalk.tcl``, sourced by
+``flow/eco/eco.tcl`` after the clock leaf), driven by two tables. Each trial
+was judged by ``make eco-gds``, sign-off's extraction (``signoff run
+signoff/pincoya_amo_eco.toml --only parasitics``), ``make eco-crosstalk`` and,
+from the fourth, sign-off's ``frozen`` check for ``nets_rerouted``; a layout
+took 30 s, the extraction 3 minutes, the bound 1 minute and ``frozen`` 1
+minute.
+
+- Drive strength (``flow/eco/crosstalk_cells.tsv``, 68 cells). On the bound's
+  scaled extraction, the driver with the slowest edge on the worst path went
+  one size up, kept only where the endpoint gained, until every endpoint of
+  func and slices_off had +10 ps (``flow/crosstalk/sizing/size_paths.tcl``).
+  The worst path's first hold cell, ``input1440``, became a
+  ``BUFx2_ASAP7_75t_R`` (its hold at FF has 90 ps to spare); the output paths'
+  inverters went up one to four sizes. The hold miss got its last hold cell,
+  ``hold27814``, one size up (``HB2xp67_ASAP7_75t_R``). The glitch nets' drivers
+  went to the smallest size that brings the screen's bump under 24%
+  (``flow/crosstalk/sizing/glitch_sizes.py``, which screens again with the new
+  cell's drive resistance). Every cell grows to the right into fill only, so no
+  cell of the start moves; three that had no room took a smaller size or none.
+  Driver size alone left 26 of the 53 nets over the limit even six sizes up,
+  because their own wire's resistance (1.3 to 5.2 kOhm summed over the net)
+  holds them.
+- Spacing (``flow/eco/crosstalk_nets.tsv``, 42 nets at twice each layer's
+  spacing, by a non-default rule).
+- Layers: ten nets routed on M4 to M7, whose resistance per micron is a half to
+  a quarter of M2's and M3's. Dropped, see below.
+
+The trials, in order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Setup at SS, bound, func / slices_off
+     - Hold at FF, zero coupling, worst
+     - Nets over 25%
+     - ``nets_rerouted``
+   * - ECO without the stage
+     - -52.0 / -54.5 ps
+     - -0.3 ps
+     - 53
+     - 47
+   * - 55 sizes, twice the spacing on all layers for 33 nets
+     - +5.0 / +2.3 ps
+     - +3.4 ps
+     - 10
+     - not run
+   * - 13 more sizes, three times the spacing on six nets
+     - +11.1 / +8.3 ps
+     - +3.4 ps
+     - 8
+     - not run
+   * - and ten nets on M4 to M7
+     - +10.3 / +12.8 ps
+     - +3.3 ps
+     - 4
+     - 575 (sign-off)
+   * - and two drivers larger
+     - +12.9 / +12.8 ps
+     - +3.3 ps
+     - 2
+     - 577
+   * - sizes alone
+     - -0.4 / -0.4 ps
+     - +3.5 ps
+     - 35
+     - 183
+   * - sizes, and M4 to M7 for 39 nets without spacing
+     - -0.0 / -0.6 ps
+     - +3.5 ps
+     - 36
+     - 249
+   * - sizes, twice the spacing on all layers for 39 nets
+     - not run
+     - not run
+     - not run
+     - 535
+   * - sizes, twice the spacing on M1 to M3 for 30 nets
+     - +1.4 / +1.4 ps
+     - +3.7 ps
+     - 31
+     - 298
+   * - sizes, twice the spacing on M4 to M7 for 30 nets
+     - +6.4 / +6.4 ps
+     - +3.7 ps
+     - 13
+     - 267
+   * - final: twice the spacing on M4 to M7 for 29 nets and on all layers for 13
+     - +10.1 / +13.2 ps
+     - +3.5 ps
+     - 3
+     - 396
+
+The first full sign-off of the fourth trial (``make eco-signoff``) failed its
+goal ``nets_rerouted``, 575 against at most 500: the router moved over 350
+neighbours to make room for the wider spacing on every layer, and the sizes
+alone account for 183. Spacing kept on M4 to M7 only, where the nets' long runs
+lie, cost a quarter of that and kept most of the gain, and routing on M4 to M7
+without spacing gained little, so the final stage spaces every net on M4 to M7
+and, for the 13 nets that stayed over the limit so, on all layers. The stage
+resizes 68 cells and spaces 42 nets; it adds no cell. Shift passes in every
+trial (+243.2 ps at the bound and +4.0 ps of hold at zero coupling, final).
+Nominal coupling gives +47.7 ps of setup at SS and +5.8 ps of hold at FF before
+and after.
+
+What remains over the limit in the final run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Class
+     - Bump
+     - Driver
+     - Cause
+   * - ``net22280``
+     - clock-gate enable
+     - 26.1%
+     - ``rebuffer22283``, ``BUFx5_ASAP7_75t_R``
+     - 35.7% at first; under the limit or near it in the trials, and over
+       again as its neighbours moved
+   * - ``_12953_``
+     - clock-gate enable
+     - 25.4%
+     - ``_27802_``, ``AND2x2_ASAP7_75t_SL`` (no room to grow)
+     - 40.9% at first, 14.8 fF and 2.3 kOhm of wire
+   * - ``u_slice*/_04654_``
+     - clock-gate enable, inside every slice
+     - 25.5%
+     - ``_08777_``, ``NOR2x1_ASAP7_75t_R``
+     - the slices keep release 1.1's layout, so the ECO does not touch it
+
+These three stay open as weaknesses of release 1.2. A bump on a clock gate's
+enable reaches the gated clock only if it lasts through the gate's latch while
+the clock is low, which the screen does not judge. Three different cures
+(driver size, spacing, layers) were tried on the top's nets, and the nets near
+the limit move with every trial, since each moves their neighbours.
 
 Surviving mutants
 -----------------
@@ -232,7 +384,7 @@ SRAM's branch leaves just before the register, which is why that register reads
 worst. The median leaf of the tree drives 10.7 fF with 18.8 ps of slew.
 
 The ECO takes the buffer one size up in the tree's own list, in its place. Its
-slew at TT fell to 49.874 ps in the ECO's sign-off, and the worst port register
+slew at TT fell to 49.874 ps in the ECO's sign-off (49.883 ps with the crosstalk stage), and the worst port register
 skew at TT (``tag[3][5]``, on the same leaf) rose from 10.0 to 13.1 ps against
 47 ps.
 
@@ -321,7 +473,8 @@ as ``make power-groups`` does.
 Not run
 -------
 
-- No cure of the crosstalk bound was tried (section Crosstalk).
+- The crosstalk bound's glitch screen still finds three nets over 25% of VDD
+  after three kinds of cure (section Crosstalk).
 - The whole-die DRC (``make top-drc-full``) was not run on the ECO's layout;
   sign-off's ``drc`` passed on its windows.
 - No simulation of the ring's reset-pointer mutant against the original is in

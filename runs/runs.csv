@@ -58,3 +58,7 @@ release_1_2_crosstalk,pincoya_amo,crosstalk,-72.7,,-0.4,,,6077,7f8d500,make cros
 release_1_2_eco_crosstalk,pincoya_amo_eco,crosstalk,-52.0,,-0.3,,,6079,7f8d500,make eco-crosstalk: setup bound -52.0 ps (func) and -54.5 ps (slices_off); hold at 0x -0.3 ps (slices_off); 53 glitch nets over 25% VDD; fails; no cure applied
 release_1_2_release,amo_slice,signoff,52.0,0,5.4,0,0,2034,d5905fe,whole run with --release on a clean clone: SIGNOFF PASS; record 23 of 23 equal to runs/signoff.csv
 release_1_2_release,pincoya_amo_eco,signoff,61.1,0,8.8,0,0,6079,d5905fe,whole run with --release on a clean clone: SIGNOFF PASS; record 26 of 26; make signoff exit 0 in 1773 s at 10 jobs; make handoff exit 0 in 40 s
+release_1_2_crosstalk_trial,pincoya_amo_eco,signoff,61.1,0,8.8,0,0,6081,working tree before 062268d,make eco-signoff of the ECO with sizes and spacing on all layers (4 nets over 25% VDD): SIGNOFF FAIL on goals (nets_rerouted 575 of at most 500) and levels (no slice sign-off in that build); not committed
+release_1_2_eco_crosstalk_cured,pincoya_amo_eco,crosstalk,10.1,,3.5,,,6081,062268d,make eco-crosstalk: setup bound +10.1 ps (func) and +13.2 ps (slices_off); hold at 0x +3.5 ps (slices_off); 3 glitch nets over 25% VDD (net22280 26.1%; u_slice*/_04654_ 25.5%; _12953_ 25.4%); fails on those three
+release_1_2_record_crosstalk,pincoya_amo_eco,signoff,61.2,0,8.9,0,0,6081,062268d,make eco-signoff with --record: SIGNOFF PASS with the release 1.2 goals; 17 cells added; 69 resized; 396 nets rerouted; block 60.06 mW; make eco-checks all pass (flat +47.7/+5.8 ps)
+release_1_2_record_crosstalk,amo_slice,signoff,52.0,0,5.4,0,0,2034,062268d,make signoff-slice: SIGNOFF PASS (release 1.1's slice rebuilt)

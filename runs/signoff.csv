@@ -53,16 +53,16 @@ pincoya_amo_eco,bench_uncontended_latency_cycles,10
 pincoya_amo_eco,bench_unit_stride_atomics_per_cycle,3.415
 pincoya_amo_eco,bench_workload_end_ns,3297.3
 pincoya_amo_eco,bench_workload_start_ns,1415.3
-pincoya_amo_eco,cell_area_um2,6079.17
+pincoya_amo_eco,cell_area_um2,6080.91
 pincoya_amo_eco,core_area_um2,64282.1
 pincoya_amo_eco,die_area_um2,65449.6
 pincoya_amo_eco,excepted_endpoints,2504
 pincoya_amo_eco,exceptions,13
-pincoya_amo_eco,hold_slack_ns,0.008841
+pincoya_amo_eco,hold_slack_ns,0.008866
 pincoya_amo_eco,max_delays_ns,0.941
 pincoya_amo_eco,period_ns,0.941
-pincoya_amo_eco,power_mw,60.0697
-pincoya_amo_eco,setup_slack_ns,0.061101
+pincoya_amo_eco,power_mw,60.0633
+pincoya_amo_eco,setup_slack_ns,0.061243
 pincoya_amo_eco,synth_cells,24346
 pincoya_amo_eco,timed_endpoints,61482
-pincoya_amo_eco,wire_length_um,650314
+pincoya_amo_eco,wire_length_um,650494

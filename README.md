@@ -15,12 +15,17 @@ every slice output.
 
 <img src="runs/pincoya_amo_final.png" alt="The top level, routed" width="450">
 
-Release 1.2 is commit d5905fe (run record Release 1.2), release 1.1 is commit
-fbd9250 (run record Release 1.1), and release 1.0 is commit e3846bd (run record
-Release 1.0). Releases are named by their commit, since the repository carries
-no tags. Release 1.2 changes the bank map and the block ID as an ECO on the
-routed top of release 1.1 (section Release 1.2); the commits after it add its
-records and documents only. Release 1.2 is signed off: `signoff run --release` of the slice and of the ECO's configuration through `make signoff`, then `make handoff`, passed on a clean clone of d5905fe, both SIGNOFF PASS with every recorded figure equal (run record Release 1.2). Release 1.1 takes power and area out
+Release 1.2 is commit d5905fe with the ECO's crosstalk stage of commit 062268d
+(run record Release 1.2), release 1.1 is commit fbd9250 (run record Release
+1.1), and release 1.0 is commit e3846bd (run record Release 1.0). Releases are
+named by their commit, since the repository carries no tags. Release 1.2
+changes the bank map and the block ID as an ECO on the routed top of release
+1.1, and cures the crosstalk bound in the same ECO (section Release 1.2).
+Release 1.2 without the crosstalk stage was signed off at d5905fe: `signoff
+run --release` of the slice and of the ECO's configuration through `make
+signoff`, then `make handoff`, passed on a clean clone, both SIGNOFF PASS with
+every recorded figure equal (run record Release 1.2); with the stage, the
+ECO's configuration gives SIGNOFF PASS in a whole run at 062268d. Release 1.1 takes power and area out
 of the block at the same speed, outline and function (section Release 1.1), and
 its `signoff run --release` of both levels passed on a clean clone of fbd9250
 (run record Release 1.1). The figures of each release stay beside the others.
@@ -184,39 +189,42 @@ the `ID` register reads 0x414D4F02. The base `rtl/` and `tb/` stay as released
 and `make` rebuilds the release 1.1 databases from them; the RTL and test
 changes are the patches in `eco/`, which `make eco-source` applies to a copy.
 `flow/eco/eco.tcl` edits the routed top (12 SLVT XOR2, 2 port buffers, 3 gates
-for the ID, and the SRAM's clock leaf buffer one size up), with every cell of
-the start locked and only the changed nets rerouted; the slices keep release
+for the ID, the SRAM's clock leaf buffer one size up, and the crosstalk
+stage's 68 cells resized in place and 42 nets at twice the spacing), with
+every cell of the start locked and only the changed nets rerouted; the slices keep release
 1.1's layout, views and sign-off. `signoff/pincoya_amo_eco.toml` signs the ECO
 off with the top's locked limits, a `[frozen]` table and the targets of release
 1.2.
 
-The figures of release 1.2 come from `make eco-signoff SIGNOFF_FLAGS=--record`
-and `make eco-checks` at commit 7f8d500, whose design and flow equal the release
-commit d5905fe, recorded in `runs/signoff.csv`; the release run on a clean
-clone of d5905fe gave them again (run record Release 1.2). The slice's figures are
-release 1.1's, from `make signoff-slice` at commit 7f8d500.
+The figures of release 1.2 come from `make eco-signoff SIGNOFF_FLAGS=--record`,
+`make eco-checks` and `make eco-crosstalk` at commit 062268d, whose design and
+flow equal the release commit that records them in `runs/signoff.csv` (run
+record Release 1.2). The slice's figures are release 1.1's, from `make
+signoff-slice` at commit 7f8d500, and again at 062268d.
 
-| Figure | Target | Release 1.1 (commit edf97a3) | Release 1.2 (commit d5905fe) | State |
+| Figure | Target | Release 1.1 (commit edf97a3) | Release 1.2 (commit 062268d) | State |
 |---|---|---|---|---|
 | Cells added by the ECO | at most 100 | - | 17 | met |
-| Nets rerouted by the ECO | at most 500 | - | 47 | met |
+| Nets rerouted by the ECO | at most 500 | - | 396 (47 for the change, the rest for the crosstalk stage) | met |
+| Cells resized by the ECO | recorded | - | 69 (1 clock leaf, 68 for crosstalk) | recorded |
 | Record-field atomics a cycle (`same_address`, second phase) | at least 4.0 | 1.000 (release 1.1's RTL and map) | 4.000 | met |
 | Unit-stride atomics a cycle (third phase) | recorded | 4.000 | 3.415 | recorded |
 | Atomics a cycle across banks, translations a cycle, same-address a cycle, uncontended latency | 4.0, 1.0, 1.0, 10 cycles | 4, 1, 1, 10 | 4, 1, 1, 10 | held |
-| Block power on the workload | at most 65.0 mW | 60.05 mW | 60.07 mW | held |
+| Block power on the workload | at most 65.0 mW | 60.05 mW | 60.06 mW | held |
 | Slice power on the workload | at most 5.00 mW | 4.551 mW | 4.551 mW (the slice is unchanged) | held |
 | Functional placed instances of the block | at most 125,000 | 118,447 | 118,464 | held |
 | Slice cell area | at most 2,040 um2 | 2,034.1 um2 | 2,034.1 um2 | held |
-| Top cell area | at most 6,900 um2 | 6,076.8 um2 | 6,079.2 um2 | held |
-| Setup at SS | at least +25 ps at each level | +61.2 top, +52.0 slice, +47.7 flat | +61.1 top, +52.0 slice, +47.7 flat | held |
-| Hold, 8 ps uncertainty | not negative | +8.8 top, +5.4 slice, +5.8 flat | +8.8 top, +5.4 slice, +5.8 flat | held |
-| Clock insertion and skew, flat at SS | 595 ps, 100 ps | 418 ps, 41.9 ps | 420.5 ps, 44.6 ps | held |
-| Top clock slew at TT | the kit's 60 ps | 58.667 ps | 49.874 ps | held |
+| Top cell area | at most 6,900 um2 | 6,076.8 um2 | 6,080.9 um2 | held |
+| Setup at SS | at least +25 ps at each level | +61.2 top, +52.0 slice, +47.7 flat | +61.2 top, +52.0 slice, +47.7 flat | held |
+| Hold, 8 ps uncertainty | not negative | +8.8 top, +5.4 slice, +5.8 flat | +8.9 top, +5.4 slice, +5.8 flat | held |
+| Clock insertion and skew, flat at SS | 595 ps, 100 ps | 418 ps, 41.9 ps | 421.0 ps, 44.4 ps | held |
+| Top clock slew at TT | the kit's 60 ps | 58.667 ps | 49.883 ps | held |
 | SLVT share of the block | under 25% | 2.2% | 2.25% | held |
 | Slice utilization at the floorplan | 58% +- 2 | 58.5% | 58.5% | held |
 | Channels between slices, and to the SRAM | at most 12 um | 7.98 um, 10.416 um | 7.98 um, 10.416 um | held |
 | Static IR drop at 1.25 times peak | at most 3% | VDD 1.73%, VDD_SW 1.58% | VDD 1.73%, VDD_SW 1.58% (top 1.382% and 1.017%, as release 1.1) | held |
 | DRC, LVS, antenna, outline, pins | as release 1.1 | sign-off PASS | sign-off PASS; `frozen` keeps pins, pin order, outline, clock tree and placement but the one listed clock buffer | held |
+| Crosstalk bound (project's own): setup at SS with 2x coupling, hold at FF with none, glitch nets over 25% of VDD | not negative, not negative, none | -72.7 ps, -0.4 ps, 52 | +10.1 ps, +3.5 ps, 3 | timing met; 3 nets open |
 | Project's scripts on the final netlists | pass | all | flat timing 96 of 96, targets 33 of 33, floorplan, isolation 37 of 37, scan 19 of 19, reset 12 of 12, power cut 38 of 38, instance count | held |
 | Mutants, slice (whole run without `--release`, with the project's extra bench) | the statement's bars | 27 of 30, 19 of 20 | 29 of 30, 20 of 20 | held |
 | Mutants, top (ECO configuration, with the extra bench) | the statement's bars | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | held |
@@ -230,12 +238,13 @@ Review findings of release 1.1 in this release (run record Release 1.2):
 
 - Crosstalk (F2): `make crosstalk` and `make eco-crosstalk` bound it on sign-off's
   extraction, with coupling at 2x (3x beside much sharper neighbours) for setup
-  at SS and 0x for hold at FF, and a glitch screen at 25% of VDD. The bound
-  fails on both releases and no cure was applied: setup -72.7 ps on release
-  1.1 and -52.0 ps on release 1.2 (func; worst path `rtr3_req_tag[6]` through
-  two `HB1xp67` hold cells to `u_ingress3.head_data[70]`), hold -0.4 and -0.3
-  ps at zero coupling, and 52 and 53 nets over 25% of VDD (worst 49.1%, the
-  scan enable net `net19012`). Open.
+  at SS and 0x for hold at FF, and a glitch screen at 25% of VDD. Release 1.1
+  fails it (setup -72.7 ps, hold -0.4 ps, 52 nets over 25% of VDD). The ECO's
+  crosstalk stage resizes 68 drivers and hold cells in place and routes 42
+  glitch nets at twice the spacing, and release 1.2 passes the timing bound
+  (setup +10.1 ps in func and +13.2 ps in slices_off, hold +3.5 ps), with three
+  clock-gate-enable nets still over 25% of VDD (26.1%, 25.4% at the top and
+  25.5% inside every slice). Timing closed; the three nets open.
 - Surviving mutants (F3): closed by the extra testbenches, with the ring's
   reset pointer argued in writing.
 - Clock slew (F4): the SRAM's clock leaf buffer, one size up; closed.
@@ -293,13 +302,13 @@ Open:
 
 - Nothing of the statement's targets or of releases 1.1 and 1.2's, and the
   bench has no miss to list.
-- Crosstalk (F2): the project's bound fails on both release 1.1 and release
-  1.2, with setup at SS of -72.7 and -52.0 ps at twice the coupling, hold of
-  -0.4 and -0.3 ps at none, and 52 and 53 clock, reset, scan-enable and
-  clock-gate-enable nets over 25% of VDD (run record Release 1.2, section
-  Crosstalk). The causes are named there (hold cells and small inverters
-  driving wires with a high share of coupling); no cure was applied, and the
-  bound is not a check of the statement's sign-off.
+- Crosstalk (F2): after the ECO's crosstalk stage, three clock-gate-enable
+  nets stay over 25% of VDD in the project's glitch screen: `net22280` (26.1%)
+  and `_12953_` (25.4%) at the top, and `_04654_` inside every slice (25.5%),
+  whose layout is release 1.1's (run record Release 1.2, section Crosstalk).
+  Driver size, spacing and layers were tried on the top's nets. The bound is
+  not a check of the statement's sign-off, and release 1.1's layout still
+  fails it.
 - The unit-stride pattern drops from 4.0 to 3.415 atomics a cycle with
   release 1.2's map (design review V1), recorded and not held to a target.
 - At the block's top the reply buffer's full flag with its pop term stuck is
@@ -338,6 +347,7 @@ ASAP7 platform, Verilator, Yosys, KLayout and, for `make model`, Debian's
 | `make eco-source`, `make eco-layout`, `make eco-gds` | The patched copy of the sources, the ECO on release 1.1's routed top (`flow/eco/eco.tcl`, 8 threads), and its filled and extracted layout |
 | `make eco-signoff`, `make eco-checks` | The ECO configuration's whole sign-off (`SIGNOFF_FLAGS`, `SIGNOFF_JOBS`), and the project's scripts on the ECO's netlists |
 | `make crosstalk`, `make eco-crosstalk` | The crosstalk bound of release 1.1's or the ECO's flat design on sign-off's extraction (fails while the bound fails) |
+| `make crosstalk-sizes`, `make eco-crosstalk-sizes` | Trial sizes for the cures of a failed bound, on that bound's runs: late paths on the bound's extraction and drivers of the glitch nets, within each cell's room to grow |
 | `make eco-record-field-before` | The `same_address` run with release 1.1's RTL and map, for the record-field figure before the change |
 | `make top-drc-full` | The platform's KLayout deck over the whole GDS of the top (outside CI), in tiles, then `make top-drc-judge` |
 | `make top-drc-judge` | The whole-die DRC's second pass and summary, on the tiles' reports as they stand |
