@@ -11,7 +11,15 @@ RTL and testbench are release 1.1's, and the changes to them are the patches in
 Release run
 -----------
 
-Release 1.2 without the crosstalk stage: on a clean clone of commit d5905fe,
+On a clean clone of the release commit ba41fee, with ``build`` a link to an
+empty folder, ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=10`` rebuilt
+release 1.1's slice and top, ran the slice's ``signoff run --release``
+(SIGNOFF PASS, record 23 of 23 equal to ``runs/signoff.csv``), applied the ECO
+with its crosstalk stage, ran the ECO configuration's ``signoff run --release``
+(SIGNOFF PASS, record 26 of 26) and the project's scripts on the ECO's
+netlists, and exited 0 in 1,943 s. ``make handoff`` then exited 0 in 37 s.
+
+An earlier state, release 1.2 without the crosstalk stage: on a clean clone of commit d5905fe,
 with ``build`` a link to an empty folder, ``make signoff SIGNOFF_FLAGS=--release
 SIGNOFF_JOBS=10`` rebuilt release 1.1's slice and top, ran the slice's
 ``signoff run --release`` (SIGNOFF PASS, record 23 of 23 equal to
@@ -283,7 +291,12 @@ alone account for 183. Spacing kept on M4 to M7 only, where the nets' long runs
 lie, cost a quarter of that and kept most of the gain, and routing on M4 to M7
 without spacing gained little, so the final stage spaces every net on M4 to M7
 and, for the 13 nets that stayed over the limit so, on all layers. The stage
-resizes 68 cells and spaces 42 nets; it adds no cell. Shift passes in every
+resizes 68 cells and spaces 42 nets; it adds no cell. Sign-off's ``routing`` check holds the
+spaced nets to the LEF's spacing and not to their rule's (its note says so), so
+the wider spacing is seen only in the extraction and the screen. It stops on a table row
+that it cannot apply as written: on copies of the tables, a spacing of 1 stopped
+it with FLW-0988, and a start master that the layout does not hold with
+FLW-0983. Shift passes in every
 trial (+243.2 ps at the bound and +4.0 ps of hold at zero coupling, final).
 Nominal coupling gives +47.7 ps of setup at SS and +5.8 ps of hold at FF before
 and after.

@@ -62,3 +62,5 @@ release_1_2_crosstalk_trial,pincoya_amo_eco,signoff,61.1,0,8.8,0,0,6081,working 
 release_1_2_eco_crosstalk_cured,pincoya_amo_eco,crosstalk,10.1,,3.5,,,6081,062268d,make eco-crosstalk: setup bound +10.1 ps (func) and +13.2 ps (slices_off); hold at 0x +3.5 ps (slices_off); 3 glitch nets over 25% VDD (net22280 26.1%; u_slice*/_04654_ 25.5%; _12953_ 25.4%); fails on those three
 release_1_2_record_crosstalk,pincoya_amo_eco,signoff,61.2,0,8.9,0,0,6081,062268d,make eco-signoff with --record: SIGNOFF PASS with the release 1.2 goals; 17 cells added; 69 resized; 396 nets rerouted; block 60.06 mW; make eco-checks all pass (flat +47.7/+5.8 ps)
 release_1_2_record_crosstalk,amo_slice,signoff,52.0,0,5.4,0,0,2034,062268d,make signoff-slice: SIGNOFF PASS (release 1.1's slice rebuilt)
+release_1_2_release_crosstalk,amo_slice,signoff,52.0,0,5.4,0,0,2034,ba41fee,whole run with --release on a clean clone: SIGNOFF PASS; record 23 of 23 equal to runs/signoff.csv
+release_1_2_release_crosstalk,pincoya_amo_eco,signoff,61.2,0,8.9,0,0,6081,ba41fee,whole run with --release on a clean clone: SIGNOFF PASS; record 26 of 26; make signoff exit 0 in 1943 s at 10 jobs; make handoff exit 0 in 37 s

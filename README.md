@@ -15,17 +15,17 @@ every slice output.
 
 <img src="runs/pincoya_amo_final.png" alt="The top level, routed" width="450">
 
-Release 1.2 is commit d5905fe with the ECO's crosstalk stage of commit 062268d
-(run record Release 1.2), release 1.1 is commit fbd9250 (run record Release
-1.1), and release 1.0 is commit e3846bd (run record Release 1.0). Releases are
-named by their commit, since the repository carries no tags. Release 1.2
-changes the bank map and the block ID as an ECO on the routed top of release
-1.1, and cures the crosstalk bound in the same ECO (section Release 1.2).
-Release 1.2 without the crosstalk stage was signed off at d5905fe: `signoff
-run --release` of the slice and of the ECO's configuration through `make
-signoff`, then `make handoff`, passed on a clean clone, both SIGNOFF PASS with
-every recorded figure equal (run record Release 1.2); with the stage, the
-ECO's configuration gives SIGNOFF PASS in a whole run at 062268d. Release 1.1 takes power and area out
+Release 1.2 is commit ba41fee (run record Release 1.2), release 1.1 is commit
+fbd9250 (run record Release 1.1), and release 1.0 is commit e3846bd (run record
+Release 1.0). Releases are named by their commit, since the repository carries
+no tags. Release 1.2 changes the bank map and the block ID as an ECO on the
+routed top of release 1.1, and cures the crosstalk bound in the same ECO
+(section Release 1.2); the commits after it add its records and documents
+only. Release 1.2 is signed off: `signoff run --release` of the slice and of
+the ECO's configuration through `make signoff`, then `make handoff`, passed on
+a clean clone of ba41fee, both SIGNOFF PASS with every recorded figure equal
+(run record Release 1.2). An earlier state of release 1.2, without the
+crosstalk stage, passed the same at d5905fe. Release 1.1 takes power and area out
 of the block at the same speed, outline and function (section Release 1.1), and
 its `signoff run --release` of both levels passed on a clean clone of fbd9250
 (run record Release 1.1). The figures of each release stay beside the others.
@@ -198,11 +198,12 @@ off with the top's locked limits, a `[frozen]` table and the targets of release
 
 The figures of release 1.2 come from `make eco-signoff SIGNOFF_FLAGS=--record`,
 `make eco-checks` and `make eco-crosstalk` at commit 062268d, whose design and
-flow equal the release commit that records them in `runs/signoff.csv` (run
-record Release 1.2). The slice's figures are release 1.1's, from `make
+flow equal the release commit ba41fee that records them in `runs/signoff.csv`;
+the release run on a clean clone of ba41fee gave them again (run record
+Release 1.2). The slice's figures are release 1.1's, from `make
 signoff-slice` at commit 7f8d500, and again at 062268d.
 
-| Figure | Target | Release 1.1 (commit edf97a3) | Release 1.2 (commit 062268d) | State |
+| Figure | Target | Release 1.1 (commit edf97a3) | Release 1.2 (commit ba41fee) | State |
 |---|---|---|---|---|
 | Cells added by the ECO | at most 100 | - | 17 | met |
 | Nets rerouted by the ECO | at most 500 | - | 396 (47 for the change, the rest for the crosstalk stage) | met |
@@ -262,13 +263,15 @@ Closed:
   met, the ECO's configuration gives SIGNOFF PASS with its goals and `[frozen]`
   table, and the project's scripts pass on the ECO's netlists (section Release
   1.2). `make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=10` on a clean clone of
-  d5905fe ran the slice's and the ECO configuration's `signoff run --release`
+  ba41fee ran the slice's and the ECO configuration's `signoff run --release`
   (both SIGNOFF PASS, record 23 of 23 and 26 of 26) and the scripts, exit 0 in
-  1,773 s, and `make handoff` exited 0 in 40 s (run record Release 1.2).
-- The review findings of release 1.1: the surviving mutants (F3, extra
-  testbenches and a written argument), the clock slew at TT (F4, fixed in the
-  ECO) and the untraced power (F5, traced); and the review rows E1 to E5 and
-  V1 to V4 of the change (design review record, Release 1.2).
+  1,943 s, and `make handoff` exited 0 in 37 s (run record Release 1.2).
+- The review findings of release 1.1: the crosstalk bound (F2: built, seen to
+  fail on release 1.1, and its timing cured in the ECO; three glitch nets stay
+  open below), the surviving mutants (F3, extra testbenches and a written
+  argument), the clock slew at TT (F4, fixed in the ECO) and the untraced power
+  (F5, traced); and the review rows E1 to E5 and V1 to V4 of the change (design
+  review record, Release 1.2).
 - Release 1.1: every target of the design plan's Targets of release 1.1 is
   met in whole sign-off runs with the goals and an empty pending list, both
   levels SIGNOFF PASS, and the project's own scripts pass on the final
