@@ -18,6 +18,9 @@ release 1.1's slice and top, ran the slice's ``signoff run --release``
 with its crosstalk stage, ran the ECO configuration's ``signoff run --release``
 (SIGNOFF PASS, record 26 of 26) and the project's scripts on the ECO's
 netlists, and exited 0 in 1,943 s. ``make handoff`` then exited 0 in 37 s.
+CI (``.ci/run``, the test command ``make ci``) passed 5 of 5 steps on a clean
+clone of commit 756cfb6, which differs from ba41fee in records and documents
+only, with an empty ``HOME``, in 693 s.
 
 An earlier state, release 1.2 without the crosstalk stage: on a clean clone of commit d5905fe,
 with ``build`` a link to an empty folder, ``make signoff SIGNOFF_FLAGS=--release
