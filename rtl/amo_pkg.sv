@@ -45,7 +45,7 @@ package amo_pkg;
   localparam logic [11:0] REG_COMMAND = 12'h010;
   localparam logic [11:0] REG_STATUS = 12'h014;
   localparam logic [11:0] REG_ID = 12'h018;
-  localparam logic [31:0] BLOCK_ID = 32'h414D_4F01;
+  localparam logic [31:0] BLOCK_ID = 32'h414D_4F02;
 
   localparam int PORTS = 4;
   localparam int SLICES = 8;

@@ -40,6 +40,7 @@ module rtr_ingress (
   request_t         head_data;
   request_t         spare_data;
   logic [2:0]       spare_bank;
+  logic [2:0]       request_bank;
   logic [2:0]       next_bank;
   logic             head_valid;
   logic             spare_valid;
@@ -79,7 +80,10 @@ module rtr_ingress (
 
   // The slice select is decoded before the head register, so arbitration starts from a
   // register.
-  assign next_bank = spare_valid ? spare_bank : req_offset[5:3];
+  // Bank k serves the offsets whose bits 5:3 XOR 8:6 equal k, so one field of
+  // consecutive 64-byte records rotates through the banks.
+  assign request_bank = req_offset[5:3] ^ req_offset[8:6];
+  assign next_bank = spare_valid ? spare_bank : request_bank;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -122,7 +126,7 @@ module rtr_ingress (
 
   always_ff @(posedge spare_clk) begin
     spare_data <= request_in;
-    spare_bank <= req_offset[5:3];
+    spare_bank <= request_bank;
   end
 
   // Only a compare-swap reads its swap value, so each entry takes that value

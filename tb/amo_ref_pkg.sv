@@ -31,7 +31,13 @@ package amo_ref_pkg;
   localparam logic [11:0] ADDR_COMMAND = 12'h010;
   localparam logic [11:0] ADDR_STATUS = 12'h014;
   localparam logic [11:0] ADDR_ID = 12'h018;
+`ifdef BANK_MAP_RELEASE_1_1
   localparam logic [31:0] ID_VALUE = 32'h414D_4F01;
+  localparam bit HASHED_BANKS = 1'b0;
+`else
+  localparam logic [31:0] ID_VALUE = 32'h414D_4F02;
+  localparam bit HASHED_BANKS = 1'b1;
+`endif
   localparam int COMMAND_WRITE = 8;
   localparam int STATUS_TABLE_READY = 0;
   localparam int STATUS_ASLEEP = 1;
@@ -68,8 +74,20 @@ package amo_ref_pkg;
     return STATUS_DONE;
   endfunction
 
+  // Bank k serves the offsets whose bits 5:3 XOR bits 8:6 equal k, and the bank word
+  // is offset bits 21:6. Release 1.1 took bits 5:3 alone (BANK_MAP_RELEASE_1_1).
+  function automatic logic [2:0] bank_hash(logic [15:0] word);
+    return HASHED_BANKS ? word[2:0] : 3'd0;
+  endfunction
+
   function automatic int bank_of(logic [21:0] offset);
-    return int'(offset[5:3]);
+    return int'(offset[5:3] ^ bank_hash(offset[21:6]));
+  endfunction
+
+  // The directed cases give offsets by release 1.1's map (bank = bits 5:3), so
+  // each case keeps its bank and word.
+  function automatic logic [21:0] case_offset(logic [21:0] offset);
+    return {offset[21:6], offset[5:3] ^ bank_hash(offset[21:6]), offset[2:0]};
   endfunction
 
   function automatic int word_key(int bank, logic [15:0] word);
@@ -77,7 +95,7 @@ package amo_ref_pkg;
   endfunction
 
   function automatic logic [21:0] offset_of(int bank, logic [15:0] word);
-    return {word, bank[2:0], 3'b000};
+    return {word, bank[2:0] ^ bank_hash(word), 3'b000};
   endfunction
 
   // new value of one operation, returns 1 when the bank is written
