@@ -36,7 +36,6 @@ include flow/targets.mk
 include flow/crosstalk.mk
 include tools/reports.mk
 include tools/handoff.mk
-include eco/eco.mk
 
 .PHONY: synth-slice floorplan-slice place-slice cts-slice route-slice views-slice gds-slice signoff-slice
 .PHONY: picture-slice equivalence-slice early-slice check-floorplan-slice counts-slice ci-flow model
@@ -123,13 +122,9 @@ top-%:
 # checks that every landing runs
 CI_THREADS = 8
 .PHONY: ci ci-function ci-function-slice
-# The ECO's configuration runs the mutants and coverage of the block, because
-# the base top's RTL and bench are locked as released.
 ci-function:
-	signoff run -j $(CI_THREADS) signoff/pincoya_amo.toml --only lock,design,bench --out build/ci/function_top
-	$(MAKE) eco-source
-	signoff run -j $(CI_THREADS) signoff/pincoya_amo_eco.toml --only lock,design,bench,mutants,coverage \
-	  --out build/ci/function_eco
+	signoff run -j $(CI_THREADS) signoff/pincoya_amo.toml --only lock,design,bench,mutants,coverage \
+	  --out build/ci/function_top
 
 ci-function-slice:
 	signoff run -j $(CI_THREADS) signoff/amo_slice.toml --only lock,design,bench --out build/ci/function_slice
@@ -139,10 +134,6 @@ ci:
 
 # every level from RTL to GDS with its whole sign-off, then the project's own
 # target scripts and acceptance tests on the final netlists
-# Release 1.2 is an ECO on the top of release 1.1: the slice and the release
-# 1.1 top are rebuilt, the slice is signed off, and the ECO is applied to the
-# top's routed database and signed off in its own configuration. The scripts
-# then judge the ECO's netlists with the patched sources.
 FINAL_TESTS_LIST = $(TESTS_BUILD)/final/netlist.f
 FINAL_TESTS_TOP ?= build/top/final.v
 $(FINAL_TESTS_LIST): FORCE
@@ -150,18 +141,12 @@ $(FINAL_TESTS_LIST): FORCE
 	@printf '%s\n' $(FINAL_TESTS_TOP) build/amo_slice/final.v models/fakeram_256x128.v \
 	  $(addprefix '-v ',$(TESTS_CELL_MODELS)) > $@
 
-.PHONY: signoff signoff-release-1-1 checks-release-1-1
+.PHONY: signoff checks
 signoff: signoff-slice
-	$(MAKE) top-gds
-	$(MAKE) eco-signoff
-	$(MAKE) eco-checks
-
-# the release 1.1 top alone, as it was signed off
-signoff-release-1-1: signoff-slice
 	$(MAKE) top-signoff
-	$(MAKE) checks-release-1-1
+	$(MAKE) checks
 
-checks-release-1-1:
+checks:
 	$(MAKE) flat-timing check-targets
 	$(MAKE) top-check-floorplan TOP_CHECK_DEF=build/top/final.def
 	$(MAKE) $(FINAL_TESTS_LIST)

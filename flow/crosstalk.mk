@@ -126,9 +126,7 @@ $(CROSSTALK_BUILD)/glitch/nets.tsv: $(addsuffix results.tsv,$(CROSSTALK_FAST)) $
 # the room of each cell in its row, the drive resistance of each cell at FF,
 # sizes on the late paths of func and then slices_off at SS on the bound's
 # extraction up to CROSSTALK_SIZE_TARGET ps, and driver sizes for the glitch
-# nets. The ECO's cure tables (flow/eco/crosstalk_*.tsv) were chosen with these
-# trials on the ECO without its crosstalk stage and again with its first
-# cures. They help to choose and judge nothing: make eco-crosstalk judges.
+# nets. They help to choose and judge nothing: make crosstalk judges.
 CROSSTALK_ROOM_DB ?= build/top/routed.odb
 CROSSTALK_SIZE_TARGET ?= 10
 CROSSTALK_SIZES = $(CROSSTALK_BUILD)/sizes

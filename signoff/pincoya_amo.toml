@@ -221,6 +221,18 @@ from = ["rst_n", "rrst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers in scan shift, where the tester holds both resets steady"
 
+# the block's own testbench of the comparator and the reply buffer's full flag
+[[extra_bench]]
+top = "block_extra_tb"
+files = ["tb/amo_ref_pkg.sv", "tests/block_extra_tb.sv"]
+inc = ["tb"]
+plusargs = ["+seed=1"]
+
+# release 1.2's record-field workload (design plan, Targets of release 1.2)
+[[goal]]
+figure = "bench_record_field_atomics_per_cycle"
+min = 4.0
+
 # targets of release 1.1 (design plan, Targets of release 1.1)
 [[goal]]
 figure = "power_mw"

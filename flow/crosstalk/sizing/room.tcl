@@ -1,8 +1,7 @@
 # Room of each logic cell of a routed top to grow to the right: the distance
 # from its right edge to the next cell in its row that is not fill, or to the
 # core's edge. Written with the width of every master, for size_paths.tcl and
-# glitch_sizes.py. The ECO resizes cells in place and grows them into fill
-# only (flow/eco/resize.tcl).
+# glitch_sizes.py.
 read_db $::env(ROOM_DB)
 set block [ord::get_db_block]
 set core_right [[$block getCoreArea] xMax]
