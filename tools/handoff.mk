@@ -10,11 +10,9 @@ HANDOFF_LAYOUT = $(LAYPNR) -threads $(HANDOFF_THREADS) -exit
 HANDOFF_OPENROAD = openroad -no_splash -threads $(HANDOFF_THREADS) -exit
 HANDOFF_STA = sta -no_splash -threads $(HANDOFF_THREADS) -exit
 
-# Release 1.2 is the ECO on the top of release 1.1, so the top's views come
-# from the ECO's final database, sign-off run and patched sources.
-HANDOFF_TOP_BUILD ?= build/eco
-HANDOFF_TOP_CONFIG ?= signoff/pincoya_amo_eco.toml
-HANDOFF_TOP_DESIGN ?= build/eco/design.json
+HANDOFF_TOP_BUILD ?= build/top
+HANDOFF_TOP_CONFIG ?= signoff/pincoya_amo.toml
+HANDOFF_TOP_DESIGN ?= design.json
 
 # The final databases are only read. None of them is a prerequisite, since
 # their own rules would rebuild a level whose inputs have changed.
