@@ -37,6 +37,7 @@ export MAX_ROUTING_LAYER = M6
 # placement
 export PLACE_DENSITY = 0.66
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SLICE_FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(SLICE_ROOT)/flow/spares/spares.tcl
 export POST_DETAIL_PLACE_TCL = $(SLICE_FLOW_DIR)/place_report.tcl
 
 # clock tree, then repair against the tree's own arrivals

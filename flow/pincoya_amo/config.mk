@@ -45,6 +45,7 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.8
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_ROOT)/flow/spares/spares.tcl
 # inputs with no clock outside the block, each taken in by a synchronizer
 export ASYNCHRONOUS_INPUTS = pwr_sleep_req rst_n rrst_n
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place_report.tcl
