@@ -12,6 +12,8 @@ RULES = [
     ("taps", "tap and row-end cells", r"^TAPCELL", None),
     ("fill and decap", "decap cells", r"^DECAP", None),
     ("fill and decap", "fill cells", r"^FILLER", None),
+    ("spare cells", "tie cells of the spares", r"^TIE", r"^spare_\d+_tie"),
+    ("spare cells", "spare gates", None, r"^spare_\d+_"),
     ("hold buffers", "hold repair", r"^(BUF|HB)", r"^hold\d+$"),
     ("clock tree", "tree buffers", r"^BUF", r"^clkbuf_"),
     ("clock tree", "clock gates", r"^ICG", None),
@@ -28,7 +30,8 @@ RULES = [
     ("logic", "tie cells", r"^TIE", None),
     ("logic", "synthesized gates", None, r"^_\d+_$|^u_\w"),
 ]
-CLASSES = ["logic", "repair buffers and inverters", "hold buffers", "clock tree", "taps", "fill and decap", "macros"]
+CLASSES = ["logic", "repair buffers and inverters", "hold buffers", "clock tree", "spare cells", "taps", "fill and decap",
+           "macros"]
 CELL_SUFFIX = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 
 

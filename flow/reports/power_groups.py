@@ -9,7 +9,7 @@ import sys
 from instance_counts import classify, read_lef
 
 GROUPS = ["register clock pins", "registers, data and leakage", "clock tree and gates", "combinational logic",
-          "repair buffers and inverters", "hold buffers", "slices", "SRAM"]
+          "repair buffers and inverters", "hold buffers", "spare cells", "slices", "SRAM"]
 REGISTER = re.compile(r"^(SDF|DFF|ASYNC_DFF)")
 
 
@@ -17,7 +17,7 @@ def group_of(name, cell, masters):
     kind, _ = classify(name, cell, masters)
     if kind == "macros":
         return "slices" if cell == "amo_slice" else "SRAM"
-    if kind in ("hold buffers", "repair buffers and inverters", "clock tree"):
+    if kind in ("hold buffers", "repair buffers and inverters", "clock tree", "spare cells"):
         return {"clock tree": "clock tree and gates"}.get(kind, kind)
     if kind in ("taps", "fill and decap"):
         return None
