@@ -120,4 +120,29 @@ $(POWER_REPORTS)/%/groups.txt: build/signoff/%/power/instances.tsv flow/reports/
 	mv $@.new $@
 	cat $@
 
+# spare cells: every cell of the top's logic within reach of a cluster, and
+# clusters in the slice (integration notes, Spare cells)
+SPARE_REACH_UM ?= 40
+SPARE_SLICE_CLUSTERS ?= 2
+SPARES_BUILD = $(TARGETS_BUILD)/spares
+
+.PHONY: check-spares check-spares-faults spare-lists
+check-spares: $(FINAL_TOP_DEF) $(FINAL_SLICE_DEF) $(TARGETS_SLICE_LEF)
+	python3 flow/spares/spare_cells.py check --top-def $(FINAL_TOP_DEF) --slice-def $(FINAL_SLICE_DEF) \
+	  --lef $(TARGETS_LEFS) --reach $(SPARE_REACH_UM) --slice-clusters $(SPARE_SLICE_CLUSTERS)
+
+# the check on copies of the final layouts with spares taken out or cut loose
+check-spares-faults: $(FINAL_TOP_DEF) $(FINAL_SLICE_DEF) $(TARGETS_SLICE_LEF)
+	SPARE_LEFS='$(TARGETS_LEFS)' bash tests/spare_faults.sh $(FINAL_TOP_DEF) $(FINAL_SLICE_DEF) $(SPARES_BUILD)/faults
+
+# every spare and every cluster of each level, for the integration notes and the hand-off
+spare-lists: $(FINAL_TOP_DEF) $(FINAL_SLICE_DEF) $(TARGETS_SLICE_LEF)
+	@mkdir -p $(SPARES_BUILD)
+	python3 flow/spares/spare_cells.py list $(FINAL_TOP_DEF) --lef $(TARGETS_LEFS) --out $(SPARES_BUILD)/pincoya_amo.csv
+	python3 flow/spares/spare_cells.py list $(FINAL_TOP_DEF) --lef $(TARGETS_LEFS) --clusters \
+	  --out $(SPARES_BUILD)/pincoya_amo_clusters.csv
+	python3 flow/spares/spare_cells.py list $(FINAL_SLICE_DEF) --lef $(TARGETS_LEFS) --out $(SPARES_BUILD)/amo_slice.csv
+	python3 flow/spares/spare_cells.py list $(FINAL_SLICE_DEF) --lef $(TARGETS_LEFS) --clusters \
+	  --out $(SPARES_BUILD)/amo_slice_clusters.csv
+
 include tools/targets.mk
