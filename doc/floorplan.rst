@@ -121,6 +121,25 @@ global route of the placed top is the check of the spine's wiring: its map of
 M4 and M6 use in 10 x 5 um bins is ``build/top/groute_spine.txt``, drawn in
 ``runs/pincoya_amo_spine_congestion.png``.
 
+Spare cells
+-----------
+
+Clusters of spare gates stand in every free region of the top and in each
+slice. They are added after global placement, so that detailed placement
+legalizes them with the rest. The rows outside the macros are sampled every
+4 um along their length, once in each 4 um band of rows, so that the edge
+strips keep their samples. The samples are grouped by k-means, and each group's
+centre moves to the nearest sample on a row with room for a cluster on two
+rows. Another group is started at the sample farthest from every cluster until
+each sample lies within 33 um of one and the level has at least two. The
+margin to the 40 um of the integration notes (section Spare cells) allows for
+the samples' spacing and for legalization.
+
+At the top this gives 36 clusters: 13 in the spine on two lines, a quarter of
+its height from each edge, 8 in the edge strips, 6 in the channels, 5 in the
+east column and 4 in the west strip. The slice gets two, at mid-height in the
+west and east halves of its core.
+
 Scan chains
 -----------
 

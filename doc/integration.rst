@@ -345,6 +345,84 @@ VDD_SW must be on for scan. The record run of release 1.1 flushed all 19
 chains in simulation on the routed netlists. Capture with ``test_mode`` high has
 no timing mode of its own.
 
+Spare cells
+-----------
+
+Both levels carry clusters of unused gates for metal-only changes in later
+releases. Every cluster holds the same cells, all RVT. Each input of its gates
+is on the cluster's own tie-low cell, and each output is left open.
+
+=========  =======================  =====
+Kind       Cell                     Count
+=========  =======================  =====
+``inv``    ``INVx2_ASAP7_75t_R``    2
+``buf``    ``BUFx2_ASAP7_75t_R``    2
+``nand2``  ``NAND2x1_ASAP7_75t_R``  2
+``nor2``   ``NOR2x1_ASAP7_75t_R``   2
+``and2``   ``AND2x2_ASAP7_75t_R``   1
+``or2``    ``OR2x2_ASAP7_75t_R``    1
+``xor2``   ``XOR2x1_ASAP7_75t_R``   1
+``aoi21``  ``AOI21x1_ASAP7_75t_R``  1
+``tielo``  ``TIELOx1_ASAP7_75t_R``  1
+=========  =======================  =====
+
+A cluster is 13 instances in 1.12 um2. Its gates are named
+``spare_NN_KIND_I`` (``spare_07_nand2_1``), its tie cell ``spare_NN_tielo`` and
+the tie net ``spare_NN_low``. Clusters are numbered from the west and, at the
+same x, from the south. The instance count keeps spares in a class of their
+own, outside the functional instances, while sign-off's area and power
+figures include them.
+
+=====================  ======  ========  =========  ==========
+Level                  Supply  Clusters  Instances  Area (um2)
+=====================  ======  ========  =========  ==========
+``pincoya_amo`` top    VDD     36        468        40.4
+``amo_slice``          VDD_SW  2         26         2.2
+Block (top, 8 slices)          52        676        58.4
+=====================  ======  ========  =========  ==========
+
+Every standard cell of the top's logic (taps, fill and decap aside) lies within
+40 um of the centre of a cluster, and every slice holds at least two clusters.
+``make check-spares`` checks both rules on the final layouts, and that each
+cluster is complete and each unused gate has all its inputs on its own
+cluster's tie net. On release 2.0 the farthest cell of the top lies 32.6 um
+from a cluster. The top's clusters stand in every free region of the
+floorplan (see the top-level floorplan, section Spare cells):
+
+===========  ===============================================  =====================
+Region       Clusters                                         Centres (um)
+===========  ===============================================  =====================
+West strip   00 to 03                                         x 15 to 23
+Spine        05, 07, 08, 11, 14, 15, 18, 20, 22, 23, 26, 28,  y 71 and 107, 36 to
+             30                                               52 um apart in x
+Channels     09, 10, 16, 17, 24, 25                           y 11 and 167
+Edge strips  04, 06, 12, 13, 19, 21, 27, 29                   y 2 to 3 and 179
+East column  31 to 35                                         x 335 to 347
+===========  ===============================================  =====================
+
+The slice's two clusters stand at mid-height in the west and east halves of
+its core, at 15.3, 27.3 um and 48.4, 27.2 um in the slice's own coordinates.
+``make spare-lists`` writes every spare of each level with its kind, cluster,
+centre and state, and every cluster with its centre, as CSV files in
+``build/targets/spares/``. A gate is free while its output is open and its
+inputs are tied, used once its output drives a net, and loose (a failure of
+the check) with its output open and an input off its tie net.
+
+A change uses a spare by taking the inputs it needs off the tie net, joining
+them and the output to the new nets, and routing on metal and via layers
+only. An input that the new function leaves unused stays on the tie net, which
+holds it low: an ``aoi21`` with B low is a two-input NAND of A1 and A2, and
+with A1 low an inverter of B. A spare in a slice is on VDD_SW and loses its
+power with the slice, and its change reaches all eight copies, since they share
+one layout. A spare at the top is on VDD and must never stand between a slice
+output and its clamp (see `Power domains and isolation`_). Every spare and its
+tie net are marked dont_touch, so the repairs neither resize nor remove them.
+
+There are no spare flip-flops. A spare register would need a clock from the
+tree and a place in a scan chain, which a metal-only change cannot give it
+without a new timing and test closure, and at the top also isolation from any
+slice signal that it takes.
+
 Hand-off views
 --------------
 
