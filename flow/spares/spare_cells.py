@@ -170,16 +170,18 @@ def load(path, masters):
 def write_list(arguments):
     masters = read_lef(arguments.lef)
     _, spares = load(arguments.def_file, masters)
-    out = open(arguments.out, "w", newline="") if arguments.out else sys.stdout
     if arguments.clusters:
         rows = [{key: value for key, value in row.items() if key != "kinds"} for row in clusters_of(spares)]
         fields = ["cluster", "x_um", "y_um", "cells", "free"]
     else:
         rows = spares
         fields = ["instance", "cluster", "kind", "master", "x_um", "y_um", "state"]
-    writer = csv.DictWriter(out, fieldnames=fields, lineterminator="\n")
-    writer.writeheader()
-    writer.writerows(rows)
+    if not rows:
+        raise SystemExit(f"{arguments.def_file}: no spare cells")
+    with open(arguments.out, "w", newline="") if arguments.out else sys.stdout as out:
+        writer = csv.DictWriter(out, fieldnames=fields, lineterminator="\n")
+        writer.writeheader()
+        writer.writerows(rows)
     return 0
 
 
