@@ -1,7 +1,4 @@
-create_clock -name clk -period 941 [get_ports clk]
-set_clock_uncertainty -setup 28 [get_clocks clk]
-set_clock_uncertainty -hold 8 [get_clocks clk]
-
+set scan_shift 0
 source constraints/amo_slice/slice.sdc
 
 # scan chains, reached only in shift

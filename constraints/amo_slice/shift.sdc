@@ -1,7 +1,4 @@
-create_clock -name clk -period 10000 [get_ports clk]
-set_clock_uncertainty -setup 28 [get_clocks clk]
-set_clock_uncertainty -hold 8 [get_clocks clk]
-
+set scan_shift 1
 source constraints/amo_slice/slice.sdc
 
 # scan chains, from and to the block's test ports

@@ -1,5 +1,4 @@
-set clk_period 10000
-set rclk_period 10000
+set scan_shift 1
 source constraints/pincoya_amo/clocks.sdc
 
 # Scan shift: every scan flip-flop takes its scan input and every clock gate

@@ -1,5 +1,4 @@
-set clk_period 941
-set rclk_period 5000
+set scan_shift 0
 source constraints/pincoya_amo/clocks.sdc
 
 # Functional mode: the scan muxes and the clock gates' test enables stay on
@@ -38,7 +37,8 @@ if {[llength $true_outputs]} {
   set_case_analysis 1 $true_outputs
 }
 
-# The tester drives and watches the scan ports only in shift. Here they get a
-# tenth of the period, for the chip's wiring to its test ports.
-array set budget {router 376 load_store 470 bank 330 register 2500 test 100}
+# The tester drives and watches the scan ports only in shift. Here they get
+# 100 ps at either grade, for the chip's wiring to its test ports.
+array set budget [array get grade_budget]
+array set budget {register 2500 test 100}
 source constraints/pincoya_amo/interface.sdc

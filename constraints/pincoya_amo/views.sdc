@@ -1,5 +1,4 @@
-set clk_period 941
-set rclk_period 5000
+set scan_shift 0
 source constraints/pincoya_amo/clocks.sdc
 
 # Functional mode: the scan muxes and the clock gates' test enables stay on
@@ -12,7 +11,8 @@ set_case_analysis 0 [get_ports test_mode]
 # The timing views leave the port drivers out, because write_timing_model
 # would count the driver into every arc of the view. The interface file sets
 # them itself, so it is read here with its set_driving_cell lines taken out.
-array set budget {router 376 load_store 470 bank 330 register 2500 test 100}
+array set budget [array get grade_budget]
+array set budget {register 2500 test 100}
 set interface [open constraints/pincoya_amo/interface.sdc]
 set interface_lines [split [read $interface] "\n"]
 close $interface
