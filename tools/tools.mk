@@ -25,6 +25,8 @@ ASAP7_SMALL_CELLS = A2O1A1*xp* AOI*xp* HAxp* INVxp* MAJIxp* NAND*xp* NOR*xp* O2A
 ASAP7_DONT_USE = DFFHQx4* DFFL* DFFASRHQN* ASYNC_DFF* SDF* DHL* DLL* ICG* *x1p*_ASAP7* \
   $(addsuffix _ASAP7*,$(ASAP7_SMALL_CELLS))
 
+# gatesyn only warns (SDC-002) where an SDC line fails, and goes on without
+# the rest of that command, so such a warning fails the step.
 # $(call synthesize,TOP,FILES,SDC,PARAMETERS,OUT,THREADS)
 define synthesize
 @mkdir -p $(5)
@@ -32,6 +34,8 @@ define synthesize
 @SYNTH_TOP='$(1)' SYNTH_FILES='$(2)' SYNTH_SDC='$(3)' SYNTH_PARAMETERS='$(4)' SYNTH_OUT='$(5)' \
 SYNTH_LIBS='$(ASAP7_SS_LIBS)' SYNTH_DONT_USE='$(ASAP7_DONT_USE)' SYNTH_THREADS=$(6) \
   $(GATESYN) tools/synth.tcl > $(5)/synth.log 2>&1 || { tail -40 $(5)/synth.log; exit 1; }
+@if grep -F '[SDC-002]' $(5)/synth.log; then \
+  echo "synthesis: $(3) has lines that gatesyn could not run"; rm -f $(5)/synth.v; exit 1; fi
 endef
 
 # stock flow on the layout tool
