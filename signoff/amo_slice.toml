@@ -1,25 +1,18 @@
-include = "signoff/amo_slice.limits.toml"
+include = ["signoff/amo_slice.limits.toml", "signoff/amo_slice_common.toml"]
 design = "designs/amo_slice.json"
 
-[files]
-synth = "build/amo_slice/synth/synth.v"
-def = "build/amo_slice/final.def"
-gds = "build/amo_slice/final.gds"
-
+# base grade, clk 941 ps, on the layout built at 833 ps
 [[mode]]
 name = "func"
 sdc = ["constraints/amo_slice/func.sdc"]
+vars = { SPEED_GRADE = "base" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/amo_slice/shift.sdc"]
+vars = { SPEED_GRADE = "base" }
 
-# port budgets, derived in the slice's budget document
-[[timing.port]]
-name = ["req*"]
-input_ns = [0.025, 0.40]
-output_ns = [0.0, 0.46]
-
+# port budgets of this grade, derived in the slice's budget document
 [[timing.port]]
 name = ["rsp*"]
 input_ns = [0.0, 0.56]
@@ -30,43 +23,7 @@ name = ["bk*"]
 input_ns = [0.0, 0.39]
 output_ns = [0.0, 0.43]
 
-[[timing.port]]
-name = ["rst_n", "scan_en"]
-input_ns = [0.0, 0.40]
-
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["func"]
-input_ns = [0.0, 0.40]
-output_ns = [0.0, 0.46]
-
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["shift"]
-input_ns = [0.0, 3.5]
-output_ns = [0.0, 3.5]
-
-[[timing.port]]
-name = ["*"]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5.0
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the flip-flops become scan flip-flops after the floorplan, and the chains are stitched after the first placement"
-
-# targets of release 1.1 (design plan, Targets of release 1.1)
+# target of release 2.0 (design plan, Targets of release 2.0)
 [[goal]]
 figure = "power_mw"
 max = 5.00
-
-[[goal]]
-figure = "cell_area_um2"
-max = 2040
-
-[[extra_bench]]
-top = "slice_extra_tb"
-files = ["tb/amo_ref_pkg.sv", "tests/slice_extra_tb.sv"]
-plusargs = ["+seed=1"]
