@@ -8,11 +8,11 @@ include flow/targets.mk
 .DEFAULT_GOAL := crosstalk
 endif
 
-CROSSTALK_BUILD ?= build/crosstalk
+CROSSTALK_BUILD ?= build/crosstalk/$(SPEED_GRADE)
 
 # fast-corner parasitics beside the slow ones of the flat timing
-FINAL_TOP_FAST_SPEF ?= $(call newer_spef,build/signoff/pincoya_amo/parasitics/FF.spef,$(FINAL_TOP_DEF),build/top/final.spef)
-FINAL_SLICE_FAST_SPEF ?= $(call newer_spef,build/signoff/amo_slice/parasitics/FF.spef,$(FINAL_SLICE_DEF),build/amo_slice/final.spef)
+FINAL_TOP_FAST_SPEF ?= $(call newer_spef,$(SIGNOFF_TOP_RUN)/parasitics/FF.spef,$(FINAL_TOP_DEF),build/top/final.spef)
+FINAL_SLICE_FAST_SPEF ?= $(call newer_spef,$(SIGNOFF_SLICE_RUN)/parasitics/FF.spef,$(FINAL_SLICE_DEF),build/amo_slice/final.spef)
 
 # A neighbour that switches the other way doubles the coupling that a net sees,
 # and one with a much sharper edge can triple it. A neighbour that switches the
@@ -31,11 +31,12 @@ CROSSTALK_SETTINGS = $(CROSSTALK_SETUP_FACTOR) $(CROSSTALK_SHARP_FACTOR) $(CROSS
 CROSSTALK_RUNS = $(foreach mode,$(TIMING_MODES),$(foreach run,slow-nominal slow-bound fast-nominal fast-bound,$(mode)-$(run)))
 CROSSTALK_RESULTS = $(foreach run,$(CROSSTALK_RUNS),$(CROSSTALK_BUILD)/$(run)/results.tsv)
 CROSSTALK_FAST = $(foreach mode,$(TIMING_MODES),$(CROSSTALK_BUILD)/$(mode)-fast-nominal/)
-CROSSTALK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k -j $(TARGETS_THREADS)
+CROSSTALK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k -j $(TARGETS_THREADS) SPEED_GRADE=$(SPEED_GRADE)
 
 .PHONY: crosstalk
 crosstalk:
 	@mkdir -p $(CROSSTALK_BUILD)
+	@echo "crosstalk bound at SPEED_GRADE $(SPEED_GRADE)"
 	@echo '$(CROSSTALK_SETTINGS)' | cmp -s - $(CROSSTALK_BUILD)/settings.txt \
 	  || echo '$(CROSSTALK_SETTINGS)' > $(CROSSTALK_BUILD)/settings.txt
 	@$(CROSSTALK_MAKE) $(CROSSTALK_RESULTS) $(CROSSTALK_BUILD)/glitch/nets.tsv; \

@@ -11,6 +11,14 @@ endif
 TARGETS_BUILD = build/targets
 TARGETS_THREADS = 4
 
+# speed grade of the constraints, whose timing and clock results stand apart
+SPEED_GRADE ?= 1200mhz
+ifeq ($(filter 1200mhz base,$(SPEED_GRADE)),)
+$(error SPEED_GRADE is '$(SPEED_GRADE)', which is neither 1200mhz nor base)
+endif
+TARGETS_GRADE_BUILD = $(TARGETS_BUILD)/$(SPEED_GRADE)
+GRADE_SUFFIX = $(if $(filter base,$(SPEED_GRADE)),,_$(SPEED_GRADE))
+
 # inputs, each of which can be set on make's command line
 FINAL_TOP_NETLIST ?= build/top/final.v
 FINAL_SLICE_NETLIST ?= build/amo_slice/final.v
@@ -25,8 +33,12 @@ TARGETS_SDC_DIR ?= constraints/pincoya_amo
 # where it is newer than the level's layout, the flow's own otherwise.
 # $(call newer_spef,SIGN-OFF SPEF,LAYOUT,FLOW SPEF)
 newer_spef = $(shell if [ $(1) -nt $(2) ]; then echo $(1); else echo $(3); fi)
-FINAL_TOP_SPEF ?= $(call newer_spef,build/signoff/pincoya_amo/parasitics/SS.spef,$(FINAL_TOP_DEF),build/top/final.spef)
-FINAL_SLICE_SPEF ?= $(call newer_spef,build/signoff/amo_slice/parasitics/SS.spef,$(FINAL_SLICE_DEF),build/amo_slice/final.spef)
+# Both grades judge the same layouts, so either grade's run gives the same
+# extraction.
+SIGNOFF_TOP_RUN = build/signoff/pincoya_amo$(GRADE_SUFFIX)
+SIGNOFF_SLICE_RUN = build/signoff/amo_slice$(GRADE_SUFFIX)
+FINAL_TOP_SPEF ?= $(call newer_spef,$(SIGNOFF_TOP_RUN)/parasitics/SS.spef,$(FINAL_TOP_DEF),build/top/final.spef)
+FINAL_SLICE_SPEF ?= $(call newer_spef,$(SIGNOFF_SLICE_RUN)/parasitics/SS.spef,$(FINAL_SLICE_DEF),build/amo_slice/final.spef)
 
 # the specification's limits
 SLVT_LIMIT ?= 25
@@ -55,26 +67,28 @@ TIMING_MODES = func slices_off shift
 TIMING_CORNERS = slow fast
 CLOCK_CORNERS = slow typical fast
 corner_kit = $(patsubst slow,SS,$(patsubst typical,TT,$(patsubst fast,FF,$(1))))
-TIMING_RESULTS = $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(TARGETS_BUILD)/timing/$(mode)-$(corner)/results.tsv))
-CLOCK_RESULTS = $(foreach corner,$(CLOCK_CORNERS),$(TARGETS_BUILD)/clock/$(corner)/results.tsv)
+TIMING_RESULTS = $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(TARGETS_GRADE_BUILD)/timing/$(mode)-$(corner)/results.tsv))
+CLOCK_RESULTS = $(foreach corner,$(CLOCK_CORNERS),$(TARGETS_GRADE_BUILD)/clock/$(corner)/results.tsv)
 LAYOUT_RESULTS = $(TARGETS_BUILD)/layout/results.tsv
 
 FLAT_INPUTS = $(FINAL_TOP_NETLIST) $(FINAL_SLICE_NETLIST) $(FINAL_TOP_SPEF) $(FINAL_SLICE_SPEF) flow/targets/load_flat.tcl \
   $(wildcard $(TARGETS_SDC_DIR)/*.sdc) $(TARGETS_LIBS)
 FLAT_ENVIRONMENT = TOP_NETLIST=$(FINAL_TOP_NETLIST) SLICE_NETLIST=$(FINAL_SLICE_NETLIST) \
-  TOP_SPEF=$(FINAL_TOP_SPEF) SLICE_SPEF=$(FINAL_SLICE_SPEF)
+  TOP_SPEF=$(FINAL_TOP_SPEF) SLICE_SPEF=$(FINAL_SLICE_SPEF) SPEED_GRADE=$(SPEED_GRADE)
 
 # A failed session leaves no results, which the summary counts as a miss, so
 # every session is run before the summary.
-TARGETS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k -j $(TARGETS_THREADS)
+TARGETS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k -j $(TARGETS_THREADS) SPEED_GRADE=$(SPEED_GRADE)
 
 .PHONY: flat-timing check-targets
 flat-timing:
 	-$(TARGETS_MAKE) $(TIMING_RESULTS)
+	@echo "flat timing at SPEED_GRADE $(SPEED_GRADE)"
 	@python3 flow/targets/summary.py $(TIMING_RESULTS)
 
 check-targets:
 	-$(TARGETS_MAKE) $(CLOCK_RESULTS) $(LAYOUT_RESULTS)
+	@echo "targets at SPEED_GRADE $(SPEED_GRADE)"
 	@python3 flow/targets/summary.py $(CLOCK_RESULTS) $(LAYOUT_RESULTS)
 
 # SLVT share, utilization, channels and routing layers
