@@ -11,6 +11,11 @@ endif
 
 REPORTS_DIR ?= build/reports
 REPORTS_THREADS = 4
+
+# speed grade of the constraints, and that grade's sign-off run
+SPEED_GRADE ?= 1200mhz
+report_run = build/signoff/$(1)$(if $(filter base,$(SPEED_GRADE)),,_$(SPEED_GRADE))
+
 REPORT_LEVELS = slice top flat
 REPORT_CORNERS = slow fast
 
@@ -20,8 +25,8 @@ REPORT_TOP_DEF ?= build/top/final.def
 REPORT_SLICE_NETLIST ?= build/amo_slice/final.v
 REPORT_TOP_NETLIST ?= build/top/final.v
 REPORT_SLICE_VIEWS ?= build/amo_slice/views
-REPORT_TOP_PARASITICS ?= build/signoff/pincoya_amo/parasitics
-REPORT_SLICE_PARASITICS ?= build/signoff/amo_slice/parasitics
+REPORT_TOP_PARASITICS ?= $(call report_run,pincoya_amo)/parasitics
+REPORT_SLICE_PARASITICS ?= $(call report_run,amo_slice)/parasitics
 
 # sign-off's extraction of each level, vias included
 # $(call slice_spef,SS|FF)
@@ -57,15 +62,15 @@ report_environment_flat = TIMING_LIBS='$(call report_libs,$(call report_kit,$(2)
   TOP_NETLIST=$(REPORT_TOP_NETLIST) SLICE_NETLIST=$(REPORT_SLICE_NETLIST) \
   TOP_SPEF=$(call top_spef,$(call report_kit,$(2))) SLICE_SPEF=$(call slice_spef,$(call report_kit,$(2))) \
   TIMING_SDC=constraints/pincoya_amo/func.sdc
-report_environment = REPORT_LEVEL=$(1) REPORT_CORNER=$(2) $(report_environment_$(1))
+report_environment = SPEED_GRADE=$(SPEED_GRADE) REPORT_LEVEL=$(1) REPORT_CORNER=$(2) $(report_environment_$(1))
 
 REPORT_SESSION = $(LAYPNR) -threads $(REPORTS_THREADS) -exit flow/reports/worst_paths.tcl
-REPORT_RESULTS = $(foreach level,$(REPORT_LEVELS),$(foreach corner,$(REPORT_CORNERS),$(REPORTS_DIR)/paths/$(level)-$(corner)/summary.rst))
+REPORT_RESULTS = $(foreach level,$(REPORT_LEVELS),$(foreach corner,$(REPORT_CORNERS),$(REPORTS_DIR)/paths/$(SPEED_GRADE)/$(level)-$(corner)/summary.rst))
 
 # Each run starts again, because the layouts and parasitics are read where
 # they lie and are never rebuilt from here.
-# $(REPORTS_DIR)/paths/LEVEL-CORNER/summary.rst
-$(REPORTS_DIR)/paths/%/summary.rst: $(REPORT_SEQ_LIBS) FORCE
+# $(REPORTS_DIR)/paths/GRADE/LEVEL-CORNER/summary.rst
+$(REPORTS_DIR)/paths/$(SPEED_GRADE)/%/summary.rst: $(REPORT_SEQ_LIBS) FORCE
 	@mkdir -p $(dir $@)
 	@rm -f $(dir $@)*.tsv $(dir $@)paths.json $@
 	$(call report_environment,$(firstword $(subst -, ,$*)),$(lastword $(subst -, ,$*))) REPORT_OUT=$(dir $@) \

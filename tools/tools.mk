@@ -1,4 +1,13 @@
 # synthesis, layout, simulation and equivalence tools
+
+# The layouts are built at the grade that the constraints give without
+# SPEED_GRADE, so no tool or sub-make inherits it from the caller, not even
+# from make's command line. The scripts that time a grade pass it themselves.
+ifneq ($(origin SPEED_GRADE),undefined)
+unexport SPEED_GRADE
+endif
+MAKEOVERRIDES := $(filter-out SPEED_GRADE=%,$(MAKEOVERRIDES))
+
 GATESYN ?= gatesyn
 LAYPNR ?= /usr/local/bin/laypnr
 POPPY ?= poppy
