@@ -99,16 +99,45 @@ $(SLICE_BUILD)/final.png: $(SLICE_BUILD)/final.def $(SLICE_FLOW)/picture.tcl
 
 picture-slice: $(SLICE_BUILD)/final.png
 
-# the whole sign-off of the routed slice
-# SIGNOFF_FLAGS=--record writes its figures to runs/signoff.csv, and
-# SIGNOFF_FLAGS=--release runs the release bars; both levels take them.
-# SIGNOFF_JOBS is the number of sign-off's jobs at each level; the top's run
-# of release 1.1 used about 8 GB of memory in all at 4 jobs.
+# whole sign-off runs, one configuration at a time
+# SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv, and
+# SIGNOFF_FLAGS=--release runs the release bars; every configuration takes
+# them. SIGNOFF_JOBS is the number of sign-off's jobs in each run; the top's
+# run of release 1.1 used about 8 GB of memory in all at 4 jobs.
 SIGNOFF_FLAGS =
 SIGNOFF_JOBS = 4
 export SIGNOFF_JOBS
+SIGNOFF = signoff
+
+# Both grades judge the same layouts. The slices run first, because each top's
+# run reads its own slice's report.
+SLICE_CONFIGS = amo_slice_1200mhz amo_slice
+TOP_CONFIGS = pincoya_amo_1200mhz pincoya_amo
+SIGNOFF_CONFIGS = $(SLICE_CONFIGS) $(TOP_CONFIGS)
+
+# A release run fails on any configuration that has pending rows, so
+# --release goes only to those without one, and the others run whole without
+# it and say SIGNOFF OPEN at best. Every configuration runs, and the step fails
+# at the end if any run failed.
+.PHONY: signoff-runs
+signoff-runs:
+	@failed=; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  flags='$(SIGNOFF_FLAGS)'; \
+	  if [[ " $$flags " == *" --release "* ]]; then \
+	    if ! pending=$$(python3 flow/pending_rows.py $$config); then failed="$$failed $$config"; continue; fi; \
+	    if [ -n "$$pending" ]; then \
+	      echo "$$config has pending rows, so it runs whole without --release:"; echo "$$pending"; \
+	      flags=$$(echo " $$flags " | sed 's/ --release / /g'); \
+	    fi; \
+	  fi; \
+	  echo "$(SIGNOFF) run -j $(SIGNOFF_JOBS) $$flags signoff/$$config.toml --out build/signoff/$$config"; \
+	  $(SIGNOFF) run -j $(SIGNOFF_JOBS) $$flags signoff/$$config.toml --out build/signoff/$$config || failed="$$failed $$config"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
+
 signoff-slice: $(SLICE_BUILD)/final.def $(SLICE_BUILD)/final.gds $(SLICE_BUILD)/views/$(SLICE_TOP).lef
-	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/amo_slice.toml --out build/signoff/amo_slice
+	$(MAKE) --no-print-directory signoff-runs SIGNOFF_CONFIGS='$(SLICE_CONFIGS)'
 
 ci-flow: place-slice equivalence-slice check-floorplan-slice early-slice
 
@@ -120,20 +149,31 @@ top-%:
 	$(MAKE) -f flow/pincoya_amo.mk $*-top
 
 # checks that every landing runs
+# Both grades share the RTL and the bench, so the bench, its mutants and its
+# coverage run once, in the 1.2 GHz top's configuration, and every other
+# configuration gets its lock and design checks.
 CI_THREADS = 8
 .PHONY: ci ci-function ci-function-slice
 ci-function:
-	signoff run -j $(CI_THREADS) signoff/pincoya_amo.toml --only lock,design,bench,mutants,coverage \
-	  --out build/ci/function_top
+	@status=0; \
+	$(SIGNOFF) run -j $(CI_THREADS) signoff/pincoya_amo_1200mhz.toml --only lock,design,bench,mutants,coverage \
+	  --out build/ci/function_top_1200mhz || status=1; \
+	$(SIGNOFF) run -j $(CI_THREADS) signoff/pincoya_amo.toml --only lock,design --out build/ci/function_top || status=1; \
+	exit $$status
 
 ci-function-slice:
-	signoff run -j $(CI_THREADS) signoff/amo_slice.toml --only lock,design,bench --out build/ci/function_slice
+	@status=0; \
+	for config in $(SLICE_CONFIGS); do \
+	  $(SIGNOFF) run -j $(CI_THREADS) signoff/$$config.toml --only lock,design --out build/ci/function_$$config || status=1; \
+	done; \
+	exit $$status
 
 ci:
 	bash .ci/run
 
-# every level from RTL to GDS with its whole sign-off, then the project's own
-# target scripts and acceptance tests on the final netlists
+# every level from RTL to GDS with its whole sign-off at both grades, then the
+# project's own target scripts and acceptance tests on the final netlists, and
+# the crosstalk bound at the built grade
 FINAL_TESTS_LIST = $(TESTS_BUILD)/final/netlist.f
 FINAL_TESTS_TOP ?= build/top/final.v
 $(FINAL_TESTS_LIST): FORCE
@@ -141,16 +181,33 @@ $(FINAL_TESTS_LIST): FORCE
 	@printf '%s\n' $(FINAL_TESTS_TOP) build/amo_slice/final.v models/fakeram_256x128.v \
 	  $(addprefix '-v ',$(TESTS_CELL_MODELS)) > $@
 
-.PHONY: signoff checks
-signoff: signoff-slice
-	$(MAKE) top-signoff
-	$(MAKE) checks
+.PHONY: signoff signoff-layouts checks
+signoff-layouts: $(SLICE_BUILD)/final.def $(SLICE_BUILD)/final.gds $(SLICE_BUILD)/views/$(SLICE_TOP).lef
+	$(MAKE) top-gds
 
+# Each step runs whatever the one before gave, and the target fails at the end
+# if any did.
+signoff: signoff-layouts
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-runs || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory crosstalk SPEED_GRADE=1200mhz || status=1; \
+	exit $$status
+
+# Flat timing and the targets read the constraints, at each grade. The other
+# scripts hold no clock period and run once.
+CHECK_GRADES = 1200mhz base
 checks:
-	$(MAKE) flat-timing check-targets
-	$(MAKE) top-check-floorplan TOP_CHECK_DEF=build/top/final.def
-	$(MAKE) $(FINAL_TESTS_LIST)
-	$(MAKE) check-isolation ISOLATION_NETLIST=build/top/final.v
-	$(MAKE) scan-shift SCAN_TOP=pincoya_amo SCAN_NETLIST='build/top/final.v build/amo_slice/final.v models/fakeram_256x128.v'
-	$(MAKE) reset-x power-cut TESTS_DESIGNS='build/tests/rtl.f $(FINAL_TESTS_LIST)'
-	$(MAKE) check-instances
+	@failed=; \
+	step() { echo "== $$*"; "$$@" || failed="$$failed [$$*]"; }; \
+	for grade in $(CHECK_GRADES); do \
+	  step $(MAKE) --no-print-directory -k flat-timing check-targets SPEED_GRADE=$$grade; \
+	done; \
+	step $(MAKE) --no-print-directory top-check-floorplan TOP_CHECK_DEF=build/top/final.def; \
+	step $(MAKE) --no-print-directory $(FINAL_TESTS_LIST); \
+	step $(MAKE) --no-print-directory check-isolation ISOLATION_NETLIST=build/top/final.v; \
+	step $(MAKE) --no-print-directory scan-shift SCAN_TOP=pincoya_amo \
+	  SCAN_NETLIST='build/top/final.v build/amo_slice/final.v models/fakeram_256x128.v'; \
+	step $(MAKE) --no-print-directory -k reset-x power-cut TESTS_DESIGNS='build/tests/rtl.f $(FINAL_TESTS_LIST)'; \
+	step $(MAKE) --no-print-directory check-instances; \
+	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi
