@@ -19,7 +19,8 @@ CONTENTS = [
     (r"\.v$", "netlist"),
     (r"_(slow|typical|fast)\.lib$", "timing model, functional mode"),
     (r"\.spef$", "parasitics"),
-    (r"_(func|slices_off|shift)\.sdc$", "constraints of the mode, as sign-off read them"),
+    (r"_(func|slices_off|shift)_1200mhz\.sdc$", "constraints of the mode at the 1.2 GHz grade"),
+    (r"_(func|slices_off|shift)_base\.sdc$", "constraints of the mode at the base grade"),
     (r"\.upf$", "power intent"),
     (r"_bumps\.csv$", "bump map"),
 ]
@@ -41,6 +42,32 @@ def log_lines(pattern, prefix):
     return lines
 
 
+# grade, its name in the notes, and the top's sign-off configuration
+GRADES = [
+    ("1200mhz", "1.2 GHz", "pincoya_amo_1200mhz"),
+    ("base", "base", "pincoya_amo"),
+]
+
+
+def grade_rows():
+    verdicts = {}
+    for line in log_lines("signed_off.log", "sign-off:"):
+        words = line.split()
+        verdicts[words[1]] = (words[2].rstrip(","), line.partition("; open: ")[2])
+    periods = {}
+    for line in log_lines("check_sdc.log", "sdc:"):
+        found = re.search(r" reads as func at SPEED_GRADE (\S+), clk ([0-9]+) ps", line)
+        if found:
+            periods[found.group(1)] = found.group(2)
+    rows = []
+    for grade, title, configuration in GRADES:
+        if configuration not in verdicts or grade not in periods:
+            sys.exit(f"notes: no sign-off verdict or read-back clock for the grade {grade}")
+        verdict, items = verdicts[configuration]
+        rows.append((grade, title, periods[grade], configuration, verdict, items))
+    return rows
+
+
 def corner(lib):
     text = lib.read_text(errors="replace")[:4000]
     voltage = re.search(r"nom_voltage\s*:\s*([0-9.]+)", text)
@@ -55,11 +82,29 @@ print("""Pincoya-AMO hand-off
 
 The block pincoya_amo sits on VDD and holds eight copies (u_slice0 to
 u_slice7) of the hardened partition amo_slice, which sit on the switched supply
-VDD_SW, and the segment-table SRAM fakeram_256x128. VSS is shared. clk runs at
-941 ps and rclk at 5 ns. Every file here was written or copied from the final
-databases of the layout that passed sign-off, and read back before the folder
-was accepted.
+VDD_SW, and the segment-table SRAM fakeram_256x128. VSS is shared. One layout
+serves two speed grades: clk runs at 833 ps at the 1.2 GHz grade, the one the
+layout is built at, and at 941 ps at the base grade. rclk runs at 5 ns at both.
+Every file here was written or copied from the final databases of that layout,
+and read back before the folder was accepted.
 
+Speed grades
+------------
+
+  Grade     clk (ps)  Sign-off configuration  Verdict""")
+rows = grade_rows()
+for grade, title, period, configuration, verdict, items in rows:
+    print(f"  {title:<9} {period:<9} {configuration:<23} {verdict}")
+for grade, title, period, configuration, verdict, items in rows:
+    if verdict == "OPEN":
+        print(f"""
+Sign-off of the {title} grade is open: every item that failed is on the
+project's pending list ({items}).""")
+if all(row[4] == "PASS" for row in rows):
+    print("""
+Both grades passed sign-off with nothing open.""")
+
+print("""
 Files
 -----
 """)
@@ -78,18 +123,22 @@ for name, kit in (("slow", "SS"), ("typical", "TT"), ("fast", "FF")):
 
 print("""
 The models of the top are written one corner a run, from the functional
-mode without port drivers (constraints/pincoya_amo/views.sdc), with the
-slice's model of the same corner. The SRAM has a typical model only, which the
-constraints derate by 10% at every corner. Path exceptions with -through or -to
-(the bounds on the crossings between clk and rclk) are not carried into the
-models, so paths from ports across the two clocks may be modelled tighter than
-sign-off timed them.
+mode without port drivers (constraints/pincoya_amo/views.sdc) at the 1.2 GHz
+grade, with the slice's model of the same corner. They serve both grades,
+since the clock period of the constraints does not enter a model. The SRAM
+has a typical model only, which the constraints derate by 10% at every
+corner. Path exceptions with -through or -to (the bounds on the crossings
+between clk and rclk) are not carried into the models, so paths from ports
+across the two clocks may be modelled tighter than sign-off timed them.
 
 ASAP7's extraction rules hold one corner, so the three parasitics files of the
 top are the same extraction of the final database. The slice's parasitics are
 the single file that the top's timing used.
 
-The mode constraints source sign-off's procedures in /opt/signoff/sdc.tcl, whose
+Each grade has its own file for each mode, with that grade's clk period and
+port budgets written in, so the files read no SPEED_GRADE. Each was read back
+beside its sources at its grade and gave the same constraints. The mode
+constraints source sign-off's procedures in /opt/signoff/sdc.tcl, whose
 at_mean_arrival gives the port delays against the mean clock arrival of the
 block's registers. The integrator needs that file or the same procedure.
 
@@ -112,7 +161,8 @@ Checks
 """)
 for line in log_lines("signed_off.log", "sign-off:") + log_lines("bumps.log", "FLW-0950") + \
         log_lines("check_lef_*.log", "FLW-0951") + log_lines("check_liberty_*.log", "liberty:") + \
-        log_lines("check_upf.log", "FLW-0954") + log_lines("check_gds.log", "gds:"):
+        log_lines("check_sdc.log", "sdc: pincoya_amo") + log_lines("check_upf.log", "FLW-0954") + \
+        log_lines("check_gds.log", "gds:"):
     print(f"  {re.sub(r'^.*?(FLW-[0-9]+)] ', '', line)}")
 
 print("""
