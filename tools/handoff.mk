@@ -1,5 +1,6 @@
 # Views for chip integration, written into build/handoff from the final
-# databases once make signoff has passed, and read back.
+# databases once make signoff has passed or left only pending items open at
+# each grade, and read back.
 
 HANDOFF = build/handoff
 HANDOFF_TOP = $(HANDOFF)/pincoya_amo
@@ -11,7 +12,7 @@ HANDOFF_OPENROAD = openroad -no_splash -threads $(HANDOFF_THREADS) -exit
 HANDOFF_STA = sta -no_splash -threads $(HANDOFF_THREADS) -exit
 
 HANDOFF_TOP_BUILD ?= build/top
-HANDOFF_TOP_CONFIG ?= signoff/pincoya_amo.toml
+HANDOFF_TOP_CONFIGS ?= signoff/pincoya_amo_1200mhz.toml signoff/pincoya_amo.toml
 HANDOFF_TOP_DESIGN ?= design.json
 
 # The final databases are only read. None of them is a prerequisite, since
@@ -19,7 +20,7 @@ HANDOFF_TOP_DESIGN ?= design.json
 HANDOFF_INPUTS = $(addprefix $(HANDOFF_TOP_BUILD)/,final.odb final.def final.v final.spef final.gds) \
   $(addprefix build/amo_slice/,final.def final.v final.spef final.gds) \
   $(addprefix build/amo_slice/views/,amo_slice.lef amo_slice_slow.lib amo_slice_typical.lib amo_slice_fast.lib)
-HANDOFF_REPORT = build/signoff/$(basename $(notdir $(HANDOFF_TOP_CONFIG)))/report.json
+HANDOFF_REPORTS = $(foreach config,$(HANDOFF_TOP_CONFIGS),build/signoff/$(basename $(notdir $(config)))/report.json)
 
 HANDOFF_PLATFORM = $(FLOW_HOME)/platforms/asap7
 HANDOFF_KIT_LEFS = $(HANDOFF_PLATFORM)/lef/asap7_tech_1x_201209.lef \
@@ -33,6 +34,7 @@ handoff_run = $(2) > $(HANDOFF_LOGS)/$(1).log 2>&1 || { tail -20 $(HANDOFF_LOGS)
 
 .PHONY: handoff handoff-views handoff-start handoff-copies handoff-bumps handoff-abstract handoff-models
 .PHONY: handoff-checks handoff-rtl-ports handoff-check-lef handoff-check-liberty handoff-check-upf handoff-check-gds
+.PHONY: handoff-check-sdc
 
 # The checks run on the folder as it stands, so that each can also be run
 # alone on a hand-off that was written before.
@@ -44,7 +46,7 @@ handoff:
 
 handoff-views: handoff-copies handoff-abstract handoff-models
 
-handoff-checks: handoff-check-lef handoff-check-liberty handoff-check-upf handoff-check-gds
+handoff-checks: handoff-check-lef handoff-check-liberty handoff-check-sdc handoff-check-upf handoff-check-gds
 
 # signed-off inputs, and an empty folder
 handoff-start:
@@ -53,10 +55,11 @@ handoff-start:
 	done
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF_TOP) $(HANDOFF_SLICE) $(HANDOFF_LOGS)
-	$(call handoff_run,signed_off,python3 flow/handoff/signed_off.py $(HANDOFF_REPORT))
+	$(call handoff_run,signed_off,python3 flow/handoff/signed_off.py $(HANDOFF_REPORTS))
 	cat $(HANDOFF_LOGS)/signed_off.log
 
-# top: merged GDS, netlist, parasitics, mode constraints and power intent
+# top: merged GDS, netlist, parasitics, mode constraints of each grade and
+# power intent
 # ASAP7's extraction rules hold one corner, so the parasitics of the three
 # corners are the same extraction of the final database, copied under each
 # corner's name.
@@ -64,7 +67,10 @@ handoff-copies: handoff-start
 	cp $(HANDOFF_TOP_BUILD)/final.gds $(HANDOFF_TOP)/pincoya_amo.gds
 	cp $(HANDOFF_TOP_BUILD)/final.v $(HANDOFF_TOP)/pincoya_amo.v
 	for pair in $(HANDOFF_CORNERS); do cp $(HANDOFF_TOP_BUILD)/final.spef $(HANDOFF_TOP)/pincoya_amo_$${pair%%:*}.spef; done
-	python3 flow/handoff/mode_sdc.py $(HANDOFF_TOP_CONFIG) $(HANDOFF_TOP) pincoya_amo
+	rm -f $(HANDOFF_LOGS)/sdc_modes.tsv
+	for config in $(HANDOFF_TOP_CONFIGS); do \
+	  python3 flow/handoff/mode_sdc.py $$config $(HANDOFF_TOP) pincoya_amo $(HANDOFF_LOGS)/sdc_modes.tsv || exit 1; \
+	done
 	cp upf/pincoya_amo.upf $(HANDOFF_TOP)/pincoya_amo.upf
 	cp build/amo_slice/views/amo_slice.lef build/amo_slice/views/amo_slice_*.lib $(HANDOFF_SLICE)/
 	cp build/amo_slice/final.v $(HANDOFF_SLICE)/amo_slice.v
@@ -84,14 +90,16 @@ handoff-abstract: handoff-bumps
 
 # Each corner's timing model is written in a run of its own, because with
 # several corners loaded every model gets the slow clock-to-output. The SRAM
-# has a typical view only, which the constraints derate.
+# has a typical view only, which the constraints derate. The models are
+# written at the grade that the layouts are built at, and serve both.
+HANDOFF_MODEL_GRADE = 1200mhz
 handoff-models: handoff-start
 	@set -e; for pair in $(HANDOFF_CORNERS); do \
 	  corner=$${pair%%:*}; \
 	  echo "timing model of pincoya_amo at $$corner"; \
 	  HANDOFF_CORNER=$$corner HANDOFF_ODB=$(HANDOFF_TOP_BUILD)/final.odb HANDOFF_SPEF=$(HANDOFF_TOP_BUILD)/final.spef \
 	  HANDOFF_LIBS="$(call asap7_libs,$${pair##*:}) build/amo_slice/views/amo_slice_$$corner.lib $(HANDOFF_SRAM_LIB)" \
-	  HANDOFF_SDC=constraints/pincoya_amo/views.sdc HANDOFF_OUT=$(HANDOFF_TOP) \
+	  HANDOFF_SDC=constraints/pincoya_amo/views.sdc SPEED_GRADE=$(HANDOFF_MODEL_GRADE) HANDOFF_OUT=$(HANDOFF_TOP) \
 	    $(HANDOFF_LAYOUT) flow/handoff/timing_model.tcl > $(HANDOFF_LOGS)/model_$$corner.log 2>&1 \
 	    || { tail -20 $(HANDOFF_LOGS)/model_$$corner.log; exit 1; }; \
 	done
@@ -136,6 +144,16 @@ handoff-check-liberty: handoff-rtl-ports
 	    grep '^liberty:' $(HANDOFF_LOGS)/check_liberty_$${level}_$${pair%%:*}.log; \
 	  done; \
 	done
+
+# Each mode file is read back where SPEED_GRADE names no grade, and must give
+# the same constraints as its sources read at its own grade.
+handoff-check-sdc:
+	$(call handoff_run,check_sdc,HANDOFF_LIBS='$(ASAP7_SS_LIBS) $(HANDOFF_SLICE)/amo_slice_slow.lib $(HANDOFF_SRAM_LIB)' \
+	  HANDOFF_NETLIST=$(HANDOFF_TOP)/pincoya_amo.v HANDOFF_TOP=pincoya_amo HANDOFF_SDC_LIST=$(HANDOFF_LOGS)/sdc_modes.tsv \
+	  HANDOFF_OUT=$(HANDOFF_LOGS)/sdc $(HANDOFF_STA) flow/handoff/check_sdc.tcl)
+	@if sed -n '/^sdc: reading/,$$p' $(HANDOFF_LOGS)/check_sdc.log | grep -E '^(Warning|Error)'; then \
+	  echo "handoff: the mode constraints were not read cleanly"; exit 1; fi
+	grep '^sdc:' $(HANDOFF_LOGS)/check_sdc.log
 
 # The UPF is read by the layout tool's own reader on the final top. It warns
 # and goes on where it cannot place a line, so any warning or error after the
