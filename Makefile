@@ -185,8 +185,8 @@ $(FINAL_TESTS_LIST): FORCE
 signoff-layouts: $(SLICE_BUILD)/final.def $(SLICE_BUILD)/final.gds $(SLICE_BUILD)/views/$(SLICE_TOP).lef
 	$(MAKE) top-gds
 
-# Each step runs whatever the one before gave, and the target fails at the end
-# if any did.
+# Every step runs even where one before it failed, and the target fails at the
+# end if any did.
 signoff: signoff-layouts
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-runs || status=1; \
