@@ -172,6 +172,6 @@ Shift mode
 ----------
 
 In shift the clock runs at 10 ns at both grades and ``scan_en`` is 1 by case
-analysis. The functional budgets stay as they are. The scan ports take 3500 ps, the block's
-3.0 ns tester budget with the trip between the block's test ports and the
-slice.
+analysis. The functional budgets stay as they are. The scan ports take
+3500 ps, the block's 3.0 ns tester budget with the trip between the block's
+test ports and the slice.
