@@ -21,10 +21,11 @@ SLICE_FLOW_SDC = constraints/amo_slice/flow.sdc
 SLICE_SDC = $(wildcard constraints/amo_slice/*.sdc)
 SLICE_FLOORPLAN_HOOKS = $(addprefix $(SLICE_FLOW)/,config.mk dont_use.tcl outline.tcl pins.tcl tapcell.tcl power_grid.tcl write_floorplan.tcl) \
   flow/scan/swap.tcl
-SLICE_PLACE_HOOKS = $(addprefix $(SLICE_FLOW)/,config.mk scan_stitch.tcl scan_enable_tree.tcl place_report.tcl) \
-  flow/scan/chains.tcl
-SLICE_CTS_HOOKS = $(addprefix $(SLICE_FLOW)/,config.mk clock_tree.tcl repair_after_tree.tcl summary.tcl)
-SLICE_ROUTE_HOOKS = $(addprefix $(SLICE_FLOW)/,config.mk route_report.tcl summary.tcl)
+SLICE_PLACE_HOOKS = $(addprefix $(SLICE_FLOW)/,config.mk scan_stitch.tcl scan_enable_tree.tcl place_report.tcl) flow/spares/spares.tcl \
+  flow/scan/chains.tcl flow/crosstalk/layer_rc.tcl
+SLICE_CTS_HOOKS = $(addprefix $(SLICE_FLOW)/,config.mk clock_tree.tcl repair_after_tree.tcl summary.tcl) flow/crosstalk/layer_rc.tcl
+SLICE_ROUTE_HOOKS = $(addprefix $(SLICE_FLOW)/,config.mk route_report.tcl summary.tcl) flow/crosstalk/spacing.tcl \
+  flow/crosstalk/layer_rc.tcl
 SLICE_FINAL_HOOKS = $(addprefix $(SLICE_FLOW)/,config.mk final_report.tcl summary.tcl)
 SLICE_PARAMETERS =
 SLICE_DEPTHS = 8 16 24

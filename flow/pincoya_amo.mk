@@ -28,10 +28,11 @@ TOP_FLOW_SDC = $(TOP_FUNC_SDC) constraints/pincoya_amo/clocks.sdc constraints/pi
 TOP_FLOORPLAN_HOOKS = $(addprefix $(TOP_FLOW)/,config.mk outline.tcl macros.tcl after_floorplan.tcl pins.tcl power_grid.tcl \
   write_floorplan.tcl bumps.csv) flow/scan/swap.tcl flow/amo_slice/dont_use.tcl
 TOP_PLACE_HOOKS = $(addprefix $(TOP_FLOW)/,config.mk scan_stitch.tcl clamps.tcl place_report.tcl) flow/scan/chains.tcl \
-  flow/amo_slice/scan_enable_tree.tcl
+  flow/amo_slice/scan_enable_tree.tcl flow/spares/spares.tcl flow/crosstalk/layer_rc.tcl
 TOP_CTS_HOOKS = $(addprefix $(TOP_FLOW)/,config.mk clock_tree.tcl after_tree.tcl clock_report.tcl) \
-  flow/amo_slice/summary.tcl
-TOP_ROUTE_HOOKS = $(addprefix $(TOP_FLOW)/,config.mk route_report.tcl clock_report.tcl) flow/amo_slice/summary.tcl
+  flow/amo_slice/summary.tcl flow/crosstalk/layer_rc.tcl
+TOP_ROUTE_HOOKS = $(addprefix $(TOP_FLOW)/,config.mk route_report.tcl clock_report.tcl) flow/amo_slice/summary.tcl \
+  flow/crosstalk/spacing.tcl flow/crosstalk/layer_rc.tcl
 TOP_FINAL_HOOKS = $(addprefix $(TOP_FLOW)/,config.mk layer_rc.tcl final_report.tcl clock_report.tcl) \
   flow/amo_slice/summary.tcl
 TOP_THREADS = 8

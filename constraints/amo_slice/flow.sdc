@@ -7,3 +7,7 @@ set_input_delay {*}$scan_outside -max 400 [get_ports scan_in*]
 set_input_delay {*}$scan_outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$scan_outside -max 460 [get_ports scan_out*]
 set_output_delay {*}$scan_outside -min 0 [get_ports scan_out*]
+
+# Layout only: no driver is left with an edge slower than 100 ps, which a
+# switching neighbour would push much further at the crosstalk bound.
+set_max_transition 100 [current_design]

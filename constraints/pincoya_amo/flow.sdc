@@ -8,3 +8,7 @@ source constraints/pincoya_amo/clocks.sdc
 array set budget [array get grade_budget]
 array set budget {register 2500 test 100}
 source constraints/pincoya_amo/interface.sdc
+
+# Layout only: no driver is left with an edge slower than 100 ps, which a
+# switching neighbour would push much further at the crosstalk bound.
+set_max_transition 100 [current_design]

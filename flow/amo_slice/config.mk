@@ -9,6 +9,12 @@ SLICE_ROOT := $(abspath $(SLICE_FLOW_DIR)/../..)
 export VERILOG_FILES = $(RESULTS_DIR)/1_2_yosys.v
 export SDC_FILE = $(SLICE_ROOT)/constraints/amo_slice/flow.sdc
 export CORNER = WC
+
+# Hold repair sees the fast corner's wires with half their capacitance, the
+# crosstalk bound's coupling at zero, and setup sees them as extracted.
+export LAYER_PARASITICS_FILE = $(SLICE_ROOT)/flow/crosstalk/layer_rc.tcl
+export CROSSTALK_SLOW_SCALE = 1.0
+export CROSSTALK_FAST_SCALE = 0.5
 export ASAP7_USE_VT = RVT LVT SLVT
 
 # every repair sees the slow and the fast corner
@@ -50,6 +56,15 @@ export SLICE_TIMING_SDC = $(SLICE_ROOT)/constraints/amo_slice/flow.sdc
 
 # routing
 export MIN_CLK_ROUTING_LAYER = M4
+# wider spacing for the glitch screen's nets from the first global route, then
+# for the nets that the repairs add, the clock tree and the long nets of late
+# paths (flow/crosstalk/spacing.tcl)
+export PRE_GLOBAL_ROUTE_TCL = $(SLICE_ROOT)/flow/crosstalk/spacing.tcl
+export PRE_DETAIL_ROUTE_TCL = $(SLICE_ROOT)/flow/crosstalk/spacing.tcl
+export CROSSTALK_SPACING_LAYERS = M2:M6
+export CROSSTALK_GLITCH_SPACING = 2
+export CROSSTALK_LATE_SLACK = 80
+export CROSSTALK_LATE_LENGTH = 25
 export POST_GLOBAL_ROUTE_TCL = $(SLICE_FLOW_DIR)/route_report.tcl
 
 # finish

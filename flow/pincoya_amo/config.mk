@@ -9,6 +9,12 @@ TOP_ROOT := $(abspath $(TOP_FLOW_DIR)/../..)
 export VERILOG_FILES = $(RESULTS_DIR)/1_2_yosys.v
 export SDC_FILE = $(TOP_ROOT)/constraints/pincoya_amo/flow.sdc
 export CORNER = WC
+
+# Hold repair sees the fast corner's wires with half their capacitance, the
+# crosstalk bound's coupling at zero, and setup sees them as extracted.
+export LAYER_PARASITICS_FILE = $(TOP_ROOT)/flow/crosstalk/layer_rc.tcl
+export CROSSTALK_SLOW_SCALE = 1.0
+export CROSSTALK_FAST_SCALE = 0.5
 export ASAP7_USE_VT = RVT LVT SLVT
 
 # slice abstract and timing view, and the segment-table SRAM
@@ -58,6 +64,15 @@ export TOP_TIMING_SDC = $(TOP_ROOT)/constraints/pincoya_amo/flow.sdc
 
 # routing: signals to M7, over the slices on M7 only, whose abstracts block M1 to M6
 export MIN_CLK_ROUTING_LAYER = M4
+# wider spacing for the glitch screen's nets from the first global route, then
+# for the nets that the repairs add, the clock tree and the long nets of late
+# paths (flow/crosstalk/spacing.tcl)
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_ROOT)/flow/crosstalk/spacing.tcl
+export PRE_DETAIL_ROUTE_TCL = $(TOP_ROOT)/flow/crosstalk/spacing.tcl
+export CROSSTALK_SPACING_LAYERS = M2:M7
+export CROSSTALK_GLITCH_SPACING = 2
+export CROSSTALK_LATE_SLACK = 80
+export CROSSTALK_LATE_LENGTH = 25
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_report.tcl
 
 # finish, and the GDS with the slice's own merged in
