@@ -211,4 +211,5 @@ checks:
 	  SCAN_NETLIST='build/top/final.v build/amo_slice/final.v models/fakeram_256x128.v'; \
 	step $(MAKE) --no-print-directory -k reset-x power-cut TESTS_DESIGNS='build/tests/rtl.f $(FINAL_TESTS_LIST)'; \
 	step $(MAKE) --no-print-directory check-instances; \
+	step $(MAKE) --no-print-directory check-spares; \
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi
