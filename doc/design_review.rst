@@ -358,3 +358,74 @@ concrete cases through it and found the rows from V1 on.
        test patch reads a case's offsets by release 1.1's map, so the case
        keeps its bank and word.
      - ``case=two_ports_one_word`` on the ECO
+
+Release 2.0
+-----------
+
+The request for the 1.2 GHz speed grade (design plan, Release 2.0) was reviewed
+before any work, by working its build, sign-off and release steps through with
+one target left pending. It found G1 to G5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - A configuration with a pending row fails ``signoff run --release``, so
+       ``make signoff`` would stop at the first one (most likely the fast
+       slice), before the tops, the scripts and the crosstalk bound, and
+       ``make handoff``, which took only PASS, would write nothing, though a
+       missed target may stay pending while the release goes on.
+     - serious
+     - ``--release`` only for a configuration whose pending rows are empty,
+       a whole run to SIGNOFF OPEN for the others, and every configuration and
+       script run either way. The hand-off takes a layout whose failed items
+       are all pending, and says which grade is open.
+     - The release run (run record Release 2.0)
+   * - G2
+     - Once the sources hold release 1.2's folded RTL and testbench and the
+       limits of the new grade, a clean clone of ba41fee fails the ``lock``
+       check, so "release 1.2 rebuilds from its commit" is false as a sign-off
+       claim.
+     - serious
+     - The README says that release 1.2's layouts and figures rebuild at its
+       commit and that its ``lock`` check belongs to its own time.
+     - The README
+   * - G3
+     - ``[[mode]] vars`` reach sign-off only. Synthesis, the layout flow, the
+       project's scripts and the hand-off read the SDC directly, so an unset
+       period would leave synthesis without a clock (the synthesis tool only
+       warns) and the hand-off would write SDC with undefined variables, one
+       grade over the other.
+     - serious
+     - The built grade's values by default, synthesis stopped on an SDC line
+       that it cannot run, and one hand-off SDC set for each grade.
+     - Synthesis logs, the targets check at both grades and the hand-off's
+       read-back
+   * - G4
+     - The slice's release 1.1 goal of 2,040 um2 (measured 2,034.1) stays in
+       its base configuration while about 108 ps must come out of its paths
+       and spare cells go in, so the base slice run would fail ``goals`` or
+       the goal would vanish unexplained. One point of utilization is about
+       16 um2.
+     - serious
+     - A slice cell area target of at most 2,150 um2 in both slice
+       configurations with its reason, and the 58 +- 2% band.
+     - Both slice sign-off runs
+   * - G5
+     - The layout tool's noise cures put 4,105 buffers on the top at its
+       global route alone on the recovery layouts, against 6,536 instances of
+       headroom under 125,000, and that switch is the tool's own command,
+       which belongs in tools/.
+     - serious
+     - Cures in the flows by OpenROAD's means (spacing rules, a slew limit,
+       hold repair against the fast corner's wires without coupling), and the
+       tool's switch off. No buffer is added for crosstalk alone, and the
+       repairs' buffers under the slew limit stay in the instance count's
+       repair class.
+     - The instance count and the crosstalk bound

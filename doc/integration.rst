@@ -56,22 +56,28 @@ period, at SS with the 5% derates, and the block keeps the rest less the 28 ps
 setup uncertainty. The budgets are those of the design plan, section Budgets, and
 of the constraints of each mode.
 
-==============================  ====================================  =========  =======  ======
-Interface                       Ports                                 Clock      Outside  Inside
-                                                                                 (ps)     (ps)
-==============================  ====================================  =========  =======  ======
-Router                          ``rtr*``, ``rtr_out_*``               ``clk``    376      537
-Load-store                      ``ls_*``, and ``pwr_sleep_ack``       ``clk``    470      443
-Banks                           ``bk*``                               ``clk``    330      583
-Register port                   ``reg_*``                             ``rclk``   2,500    2,472
-Scan in func and slices_off     ``scan_in``, ``scan_out``, bit 18 on  ``clk``    100
+==============================  ====================================  =========  ==============  ==============
+Interface                       Ports                                 Clock      1.2 GHz (ps)    Base (ps)
+==============================  ====================================  =========  ==============  ==============
+Router                          ``rtr*``, ``rtr_out_*``               ``clk``    333 / 472       376 / 537
+Load-store                      ``ls_*``, and ``pwr_sleep_ack``       ``clk``    417 / 388       470 / 443
+Banks                           ``bk*``                               ``clk``    293 / 512       330 / 583
+Register port                   ``reg_*``                             ``rclk``   2,500 / 2,472   2,500 / 2,472
+Scan in func and slices_off     ``scan_in``, ``scan_out``, bit 18 on  ``clk``    100             100
                                 ``rclk``
-All ports in shift              all                                   both       3,000
-==============================  ====================================  =========  =======  ======
+All ports in shift              all                                   both       3,000           3,000
+==============================  ====================================  =========  ==============  ==============
+
+Each entry gives the budget outside the pin and the time left inside, the
+period less the budget and the setup uncertainty. The block is built at the
+1.2 GHz grade (``clk`` at 833 ps) and signed off at both grades on the same
+layout, so one block serves both bins. The base grade runs ``clk`` at 941 ps.
+The hand-off carries the constraints of each grade under its own name.
 
 ``pwr_sleep_req``, ``rst_n`` and ``rrst_n`` are asynchronous. Each enters a
 two-flop synchronizer, and the wire from the pin to its first stage is bounded to
-941 ps inside the block. ``scan_en`` and ``test_mode`` are held by case analysis
+one ``clk`` period inside the block (833 ps at 1.2 GHz, 941 ps at the base
+grade). ``scan_en`` and ``test_mode`` are held by case analysis
 in every mode and must be static while the block runs.
 
 The chip must guarantee the following outside the block.

@@ -19,7 +19,8 @@ Clocks and resets
      - Description
    * - ``clk``
      - in
-     - Main clock, 941 ps (1.0625 GHz). Every port but the register port is timed to it.
+     - Main clock, 833 ps (1.2 GHz) or 941 ps (1.0625 GHz) by speed grade. Every
+       port but the register port is timed to it.
    * - ``rst_n``
      - in
      - Reset of the ``clk`` domain, active low. Inside the block it takes effect at
@@ -585,11 +586,13 @@ Revisions
    * - 1.0 and 1.1
      - offset bits 5:3
      - 0x414D4F01
-   * - 1.2
+   * - 1.2 and 2.0
      - offset bits 5:3 XOR bits 8:6
      - 0x414D4F02
 
-Everything else at the ports and registers is the same in all three releases.
+Everything else at the ports and registers is the same in all four releases.
+Release 2.0 adds the 1.2 GHz speed grade, with the function, ports, registers
+and cycle counts of release 1.2.
 The ordering rule of `Ordering and atomicity`_ is stated per bank, so the pairs
 of offsets that it orders follow the map. A store to 0x048 and a store to 0x008
 from one port are both in bank 1 under the release 1.1 map and execute in order,

@@ -889,6 +889,11 @@ record Power and area recovery, section Sign-off of release 1.1): 60.05 mW,
 Release 1.2 as an ECO
 ~~~~~~~~~~~~~~~~~~~~~
 
+Release 1.2 was built as an ECO on the routed top of release 1.1, and release
+2.0 folds its RTL and testbench changes into the sources (section Release 2.0).
+This section keeps the ECO as it was signed off at commit ba41fee, which
+rebuilds it.
+
 With bank ``k`` serving offset bits 5:3 = ``k``, four ports that update one
 8-byte field of consecutive 64-byte records all select one slice, and the block
 completes about one atomic a cycle where the statement promises four across
@@ -931,14 +936,13 @@ The edit is the smallest one that gives the patched RTL's function:
   keeps its place and the rest of the tree is unchanged.
 
 - The cures of the crosstalk bound (run record Release 1.2, section
-  Crosstalk), as a stage of their own (``flow/eco/crosstalk.tcl``) with two
-  tables. Drivers on the late paths of the bound, one hold cell of the hold
+  Crosstalk), as a stage of their own with two tables. Drivers on the late paths of the bound, one hold cell of the hold
   miss and the drivers of the glitch nets are resized where they stand, each
   growing to the right into fill only, so that no cell of the start moves
-  (``flow/eco/crosstalk_cells.tsv``, 68 cells). The glitch nets that no driver
+  (68 cells). The glitch nets that no driver
   size brings under the limit are routed again at twice the spacing, kept on M4
   to M7, where their long runs lie, and on all layers for the 13 that need it
-  there too (``flow/eco/crosstalk_nets.tsv``, 42 nets). Twice the spacing on
+  there too (42 nets). Twice the spacing on
   every layer for all of them made the router move over 350 neighbours and
   broke the 500 nets of ``nets_rerouted``. The cures add no cell; they are
   counted in ``cells_resized`` and ``nets_rerouted``.
@@ -999,3 +1003,123 @@ is recorded and not held to a target, because the statement's four atomics a
 cycle are across banks. A sum of the two fields modulo 8 would keep both
 patterns near four, but it needs a 3-bit adder on the select path, which the
 setup margin of the ECO does not leave room for.
+
+Release 2.0
+~~~~~~~~~~~
+
+Release 2.0 is a 1.2 GHz speed grade of release 1.2. It has release 1.2's
+function and ports, with its RTL and testbench changes folded into the
+sources, and both levels are built again from synthesis at 833 ps in the same
+outlines (slice 68.148 x 51.3 um, top 361.8 x 180.9 um), with the same pin
+plan, bump map, power grid and floorplan. The same layouts are signed off at
+both grades, so one layout serves both bins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base grade
+     - 1.2 GHz grade
+   * - ``clk`` period in func and slices_off
+     - 941 ps
+     - 833 ps
+   * - Router ports
+     - 376 ps
+     - 333 ps
+   * - Load-store ports and ``pwr_sleep_ack``
+     - 470 ps
+     - 417 ps
+   * - Bank ports
+     - 330 ps
+     - 293 ps
+   * - SRAM power
+     - 2.5 mW
+     - 2.83 mW
+
+Uncertainty, the register port, ``rclk``, scan shift and the IR drop limits
+are the same at both grades. One set of constraints serves both. The
+environment variable ``SPEED_GRADE`` selects ``1200mhz`` or ``base``, and a
+file read without it gives the built grade, 1200mhz. Sign-off passes the grade
+through each mode's variables, and every other reader (synthesis, the layout
+flow, flat timing, the targets check, the crosstalk bound, the hand-off) names
+it explicitly. Synthesis stops on an SDC line that it cannot run. The slice's
+own budgets at 833 ps are derived in the slice budget document.
+
+The speed comes from the implementation. The RTL stays release 1.2's: the
+same-address forward stays one cycle, ``REPLY_DEPTH`` is 24, and the SRAM,
+ports and slices are unchanged. Synthesis and every repair aim at 833 ps, with
+LVT and SLVT cells where a path needs them. The kit's LVT and SLVT cells have
+the footprints of its RVT cells, so a swap keeps the utilization.
+
+Crosstalk is designed into the flows of both levels, by four means:
+
+- Twice the spacing, by a non-default rule on the signal layers (M2 to M7 at
+  the top, M2 to M6 in the slice), for the nets of the glitch screen: resets,
+  scan enables and clock-gate enables with the buffers and inverters of their
+  trees, from the first global route. Before detailed routing the rule also
+  goes to the nets that the repairs have added to those trees, to the clock
+  tree's leaves, and to every net longer than 25 um on a path within 80 ps of
+  the clock.
+- A slew limit of 100 ps in the layout's constraints, so that no driver is left
+  with a long, slow edge that a neighbour can push further.
+- Hold repair against the fast corner's wires with half their capacitance, the
+  part that a neighbour switching the same way takes away.
+- The layout tool's own noise cures stay off (tools/): on the recovery layouts
+  they put 4,105 buffers on the top at its global route alone.
+
+Spare gates for metal-only changes of later releases stand in clusters at both
+levels (integration notes, section Spare cells). Every cluster holds two each
+of INVx2, BUFx2, NAND2x1 and NOR2x1, one each of AND2x2, OR2x2, XOR2x1 and
+AOI21x1, and a TIELOx1 that ties every input low. Outputs are left open, and
+the cells are held out of every repair. The flow places the clusters after
+global placement, so that every standard cell of the top's logic lies within
+40 um of a cluster, and each slice holds two. The top has 36 clusters on VDD
+and each slice two on VDD_SW. There are no spare flip-flops, because a spare
+register would need a clock leaf, a place in a scan chain and isolation, which
+a metal-only change cannot give it. A change that needs new state is therefore
+not metal-only. The instance count classes the spares apart, and sign-off
+counts them in area and power.
+
+Targets of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+   * - Setup at SS in every mode at 833 ps
+     - not negative at the top, in the slice and flat
+   * - Every statement target at 941 ps on the same layouts
+     - met, with setup at least +25 ps flat
+   * - Block power on the workload (``power_mw`` of ``pincoya_amo``)
+     - at most 73.4 mW at 1.2 GHz (release 1.1's 65.0 mW scaled with the
+       clock), at most 65.0 mW at the base grade
+   * - Slice power on the workload (``power_mw`` of ``amo_slice``)
+     - at most 5.65 mW at 1.2 GHz, at most 5.00 mW at the base grade
+   * - Standard-cell area of the slice (``cell_area_um2``)
+     - at most 2,150 um2
+   * - Standard-cell area of the top (``cell_area_um2``)
+     - at most 6,900 um2
+   * - Functional placed instances of the block, spare cells counted apart
+     - at most 125,000
+   * - Static IR drop at 1.25 times peak power at 1.2 GHz, the levels added
+     - at most 3% on VDD and on VDD_SW
+   * - Crosstalk bound at 833 ps (section Crosstalk of the run record
+       Release 2.0)
+     - setup at SS not negative with the coupling at two times (three beside
+       sharp neighbours), hold at FF not negative with it at zero, in every
+       mode, and every screened net of both levels under 25% of VDD
+   * - Whole-die DRC of the top (``make top-drc-full``)
+     - every marker in the stock rules or inside kit cells
+   * - Testbench
+     - every figure of release 1.2, the record-field phase's 4.0 atomics a
+       cycle among them
+
+The slice's cell area target of release 1.1, 2,040 um2, gives way to 2,150
+um2, because about 108 ps must come out of the slice's worst paths and spare
+cells go in, and the utilization band of 58 +- 2% gives about 16 um2 a point.
+The power, area and testbench targets stand as goals in the four sign-off
+configurations. The flat timing, the instance count, the clock tree's
+insertion delay and skew (at most 595 and 100 ps) and the crosstalk bound are
+judged by the project's own scripts, at both grades where the grade matters.
