@@ -411,8 +411,8 @@ one target left pending. It found G1 to G5.
      - The slice's release 1.1 goal of 2,040 um2 (measured 2,034.1) stays in
        its base configuration while about 108 ps must come out of its paths
        and spare cells go in, so the base slice run would fail ``goals`` or
-       the goal would vanish unexplained. One point of utilization is about
-       16 um2.
+       the goal would vanish unexplained. The goal left 6 um2, and one point
+       of utilization is about 32 um2 of the slice's 3,243 um2 core.
      - serious
      - A slice cell area target of at most 2,150 um2 in both slice
        configurations with its reason, and the 58 +- 2% band.

@@ -1118,7 +1118,8 @@ Targets of release 2.0
 
 The slice's cell area target of release 1.1, 2,040 um2, gives way to 2,150
 um2, because about 108 ps must come out of the slice's worst paths and spare
-cells go in, and the utilization band of 58 +- 2% gives about 16 um2 a point.
+cells go in, and one point of the utilization band of 58 +- 2% is about 32 um2
+of the slice's 3,243 um2 core.
 The power, area and testbench targets stand as goals in the four sign-off
 configurations. The flat timing, the instance count, the clock tree's
 insertion delay and skew (at most 595 and 100 ps) and the crosstalk bound are

@@ -38,8 +38,8 @@ reason = "the flip-flops become scan flip-flops after the floorplan, and the cha
 
 # target of release 2.0 at both grades (design plan, Targets of release 2.0)
 # Release 1.1's goal of 2,040 um2 gives way, because about 108 ps must come
-# out of the slice's worst paths and spare cells go in. The project's
-# utilization band of 58 +- 2% gives about 16 um2 a point.
+# out of the slice's worst paths and spare cells go in. A point of the
+# project's utilization band of 58 +- 2% is about 32 um2 of the 3,243 um2 core.
 [[goal]]
 figure = "cell_area_um2"
 max = 2150
