@@ -9,5 +9,8 @@ set_output_delay {*}$scan_outside -max 460 [get_ports scan_out*]
 set_output_delay {*}$scan_outside -min 0 [get_ports scan_out*]
 
 # Layout only: no driver is left with an edge slower than 100 ps, which a
-# switching neighbour would push much further at the crosstalk bound.
-set_max_transition 100 [current_design]
+# switching neighbour would push much further at the crosstalk bound. The
+# timing views leave it out, or it would stand as a limit on the slice's pins.
+if {![info exists ::slice_views]} {
+  set_max_transition 100 [current_design]
+}
