@@ -29,7 +29,7 @@ name = "amo_slice"
 lef = "build/amo_slice/views/amo_slice.lef"
 gds = "build/amo_slice/final.gds"
 lib = { slow = "build/amo_slice/views/amo_slice_slow.lib", typical = "build/amo_slice/views/amo_slice_typical.lib", fast = "build/amo_slice/views/amo_slice_fast.lib" }
-report = "build/signoff/amo_slice"
+report = "build/signoff/amo_slice/report.json"
 
 # targets of release 2.0 (design plan, Targets of release 2.0)
 [[goal]]
