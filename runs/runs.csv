@@ -64,3 +64,17 @@ release_1_2_record_crosstalk,pincoya_amo_eco,signoff,61.2,0,8.9,0,0,6081,062268d
 release_1_2_record_crosstalk,amo_slice,signoff,52.0,0,5.4,0,0,2034,062268d,make signoff-slice: SIGNOFF PASS (release 1.1's slice rebuilt)
 release_1_2_release_crosstalk,amo_slice,signoff,52.0,0,5.4,0,0,2034,ba41fee,whole run with --release on a clean clone: SIGNOFF PASS; record 23 of 23 equal to runs/signoff.csv
 release_1_2_release_crosstalk,pincoya_amo_eco,signoff,61.2,0,8.9,0,0,6081,ba41fee,whole run with --release on a clean clone: SIGNOFF PASS; record 26 of 26; make signoff exit 0 in 1943 s at 10 jobs; make handoff exit 0 in 37 s
+release_2_0_trial_a,pincoya_amo,crosstalk,-71.3,,-1.3,,,,working tree of 243d1f5,release 1.2's flow at 833 ps: flat nominal +26.7 ps; bound -71.3/-71.3 ps; hold at 0x -1.3 ps; 42 glitch nets; 122278 functional instances
+release_2_0_trial_b,pincoya_amo,crosstalk,-53.5,,-1.9,,,,working tree of 2629f37,twice the spacing on the glitch screen's nets from the first global route: nominal +26.1 ps; 9 glitch nets; 121478 functional instances
+release_2_0_trial_c,pincoya_amo,route,-55.9,,4.9,,0,,trial tree from main,b with slow-corner wire capacitance 1.6x and fast 0.4x in every repair: flow's own timing -55.9 ps at the top and -4.2 ps in the slice; not judged further
+release_2_0_trial_d,pincoya_amo,crosstalk,-27.4,,-8.2,,,,trial tree from main,b and a 100 ps slew limit: nominal +32.3 ps; bound -27.4/-14.9 ps; 7 glitch nets; 135510 functional instances
+release_2_0_trial_e,pincoya_amo,crosstalk,-25.9,,0.2,,,,trial tree from main,d with hold on fast-corner wires at half capacitance and spacing before detailed routing on new nets; clock nets and long late nets: bound -16.8/-25.9 ps; 6 glitch nets; 138288 functional instances
+release_2_0_trial_f1,pincoya_amo,route,-11.8,,6.9,,0,,trial tree from main,e with the output FIFO's head registers in a region at the spine's west end: flow's own timing -11.8 ps; router inputs miss
+release_2_0_trial_f2,pincoya_amo,crosstalk,-33.9,,0.2,,,,trial tree from main,e with three times the spacing on the glitch nets at the top: bound -22.5/-33.9 ps; 6 glitch nets
+release_2_0_trial_f3,pincoya_amo,crosstalk,-55.1,,-3.6,,,,trial tree from main,f2 with the head registers in the middle of the spine: nominal +39.3 ps; bound -55.1/-37.3 ps; 12 glitch nets
+release_2_0_trial_g,pincoya_amo,crosstalk,-71.1,,-3.3,,,,working tree of dedc6b5,the release's flow with a 150 ps slew limit: nominal +48.4 ps; 7 glitch nets; 128737 functional instances
+release_2_0_record,amo_slice_1200mhz,signoff,27.1,0,4.8,0,0,2118,47b1df2,whole run with --record at dedc6b5's configuration: SIGNOFF PASS; 5.440 mW
+release_2_0_record,amo_slice,signoff,63.4,0,4.8,0,0,2118,47b1df2,whole run with --record at 941 ps: SIGNOFF PASS; 4.887 mW
+release_2_0_record,pincoya_amo_1200mhz,signoff,26.4,0,8.2,0,0,7274,47b1df2,whole run with --record: SIGNOFF FAIL on goals (cell area 7274.5 um2); 72.19 mW; flat +26.9/+4.9 ps; 139326 functional instances
+release_2_0_record,pincoya_amo,signoff,81.4,0,8.2,0,0,7274,47b1df2,whole run with --record at 941 ps: SIGNOFF FAIL on goals (cell area 7274.5 um2); 64.98 mW; flat +81.9/+4.9 ps
+release_2_0_crosstalk,pincoya_amo_1200mhz,crosstalk,-0.2,,1.5,,,7274,47b1df2,make crosstalk at 1200mhz: bound -0.2/-0.2 ps; hold at 0x +1.5 ps; 4 glitch nets over 25% (worst net16284 29.5%)

@@ -1,0 +1,329 @@
+Release 2.0
+===========
+
+Release 2.0 is the 1.2 GHz speed grade of release 1.2 (design plan, Release
+2.0). Both levels were built again from synthesis at 833 ps in the released
+outlines, and the same layouts are signed off at 1.2 GHz and at the base grade.
+
+Sources
+-------
+
+The first commit of the release folds release 1.2's RTL and testbench patches
+into ``rtl/`` and ``tb/``, so that they equal the sources that the ECO applied
+to a copy. The ECO's patches, configuration, make stages and layout script then
+left ``main``. Release 1.2's layouts and figures rebuild from commit ba41fee,
+whose ``lock`` check compares that commit with the present locked files and
+fails there, because the locked ``rtl/`` and ``tb/`` now hold the folded
+sources and the limits of the new grade.
+
+First placement at 833 ps
+-------------------------
+
+The first build at 833 ps took release 1.2's flow unchanged but for the
+constraints: synthesis, placement and every repair aimed at 833 ps, with scan
+flip-flops, clock gates, the 5% derates and the uncertainty in. The slice's
+placement met its own timing (+10.7 ps in the flow), and the top's showed
+-84.9 ps with ideal clocks. After the tree and the repairs on the global
+routes the top reached +19.8 ps after routing and the slice +4.4 ps at its
+global route, in the flow's own reports.
+Sign-off's timing of these layouts (``--only parasitics,slack``) passed at
+833 ps at both levels, with the slice at +24.7 ps setup and +4.4 ps hold.
+About 108 ps came out of each level's worst paths without a change of method:
+synthesis and the repairs work at the new period, with LVT and SLVT cells
+where a path needs them.
+
+The crosstalk bound (``make crosstalk``, flat, on sign-off's extraction) read
+these layouts as follows, by class of path (func, SS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Nominal coupling
+     - Bound (2x, 3x beside sharp neighbours)
+   * - Whole design
+     - +26.7 ps
+     - -71.3 ps (``u_ingress1.head_operand_b[42]`` to
+       ``u_dispatch_register3.req_operand_b[42]``)
+   * - Dispatch to slice inputs
+     - +66.1 ps
+     - -19.0 ps
+   * - Router inputs
+     - +31.4 ps
+     - -16.2 ps
+   * - Router outputs
+     - +57.3 ps
+     - -37.7 ps
+   * - Load-store inputs
+     - +26.7 ps
+     - +18.2 ps
+   * - Bank outputs
+     - +55.1 ps
+     - +38.7 ps
+   * - Slice outputs, reply merge, credits
+     - +94.7 ps or more
+     - +40.0 ps or more
+
+Hold at FF with the coupling at zero read -1.3 ps, on router inputs to the
+ingress registers, and the glitch screen found 42 nets over 25% of VDD (worst
+48.6%, a scan-enable net driven by an INVx1). The worst bound path shows the
+cause: weak drivers on long wires. The ingress head register (SDFHx1) drives
+17.7 fF at the bound with a 211 ps edge, and two INVx1 behind it drive 19.2
+and 15.9 fF with edges of 270 and 225 ps. At nominal coupling the same stages
+meet timing, so the repairs had no reason to grow them.
+
+Crosstalk in the flows
+----------------------
+
+Each trial below is a full build of both levels from synthesis, judged by
+sign-off's extraction (``signoff run --only parasitics,slack`` at each level)
+and the crosstalk bound. A level took one to two minutes to build, the
+extraction five, the bound two.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Setup, flat, nominal
+     - Bound, func / slices_off
+     - Hold at zero coupling
+     - Glitch nets over 25%
+   * - a: release 1.2's flow at 833 ps
+     - +26.7 ps
+     - -71.3 / -71.3 ps
+     - -1.3 ps
+     - 42 (48.6%)
+   * - b: twice the spacing for the screen's resets, scan enables and clock
+       gate enables, from the first global route
+     - +26.1 ps
+     - -53.5 / -53.0 ps
+     - -1.9 ps
+     - 9 (37.4%)
+   * - c: b with the slow corner's wire capacitance at 1.6 times and the fast
+       corner's at 0.4 in every repair
+     - flow -55.9 ps at the top, -4.2 ps in the slice
+     - not run
+     - not run
+     - not run
+   * - d: b and a slew limit of 100 ps in the layout's constraints
+     - +32.3 ps
+     - -27.4 / -14.9 ps
+     - -8.2 ps
+     - 7 (31.5%)
+   * - e: d, the fast corner's wires at half capacitance for hold repair, and
+       before detailed routing the spacing also on the repairs' new nets, the
+       clock tree and nets over 25 um on paths within 80 ps of setup
+     - +21.2 ps
+     - -16.8 / -25.9 ps
+     - +0.2 ps
+     - 6 (30.6%)
+   * - f2: e with three times the spacing for the screen's nets at the top
+     - +15.2 ps
+     - -22.5 / -33.9 ps
+     - +0.2 ps
+     - 6 (31.6%)
+   * - f1: e with the output FIFO's head registers held in a region at the
+       spine's west end, by the router pins
+     - flow -11.8 ps at the top
+     - not run
+     - not run
+     - not run
+   * - f3: f2 with that region in the middle of the spine
+     - +39.3 ps
+     - -55.1 / -37.3 ps
+     - -2.0 ps
+     - 12 (36.7%)
+
+Trial c stopped short: with every wire slowed by 1.6 the repairs on the global
+routes could not close (-132.8 ps at the top), and the layouts came out slower
+at nominal coupling than without it. Trial e's worst bound paths are the
+translated requests from the output FIFO's head register, at the east end of
+the spine beside the translation, to ``rtr_out_*`` on the west edge: about
+250 um within the output budget alone. Trials f1 and f3 moved that register
+west. At the west end the region crowded the four ingresses, whose router
+inputs then missed setup; in the middle the worst bound path moved to the reply
+merge (``u_reply_merge6`` to ``u_reply_combine1``) and grew to -55.1 ps.
+Three times the spacing at the top (f2) did not lower the glitch screen's worst
+net, because the nets left over it are short clock gate enables whose weak
+drivers, not their neighbours' distance, hold them.
+
+The release takes trial e's means, which are in the flows of both levels:
+
+- ``flow/crosstalk/spacing.tcl`` before global routing and again before
+  detailed routing, at twice the spacing on M2 to M7 at the top and M2 to M6
+  in the slice;
+- ``set_max_transition 100`` in each level's layout constraints, left out of
+  the slice's timing views;
+- ``flow/crosstalk/layer_rc.tcl``, the platform's wire values with the fast
+  corner's capacitance at half.
+
+The layout tool's own noise cures stay off (``tools/top_settings.tcl``). No
+buffer is added for crosstalk alone: the slew limit works through the repairs'
+own buffers and sizes, which the instance count keeps in its repair class.
+
+Sign-off at both grades
+-----------------------
+
+The layouts that commit 47b1df2 builds were judged by whole runs of ``signoff
+run --record`` with the configurations of commit dedc6b5, the slice's before
+each top's: ``amo_slice_1200mhz`` and ``pincoya_amo_1200mhz`` at 10 jobs,
+``amo_slice`` at 4 and ``pincoya_amo`` at 9. A first run of the 1.2 GHz top
+stopped power and ir on the macro's ``report`` key, which names the slice's
+``report.json`` and not its folder, and failed electrical on the slice's
+``scan_en`` pins (143 ps against 99 ps), because the slice's timing views had
+taken the layout's slew limit as a pin limit. Both were mended (commits
+47b1df2, dedc6b5) before the runs below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``amo_slice_1200mhz``
+     - ``amo_slice``
+     - ``pincoya_amo_1200mhz``
+     - ``pincoya_amo``
+   * - Verdict
+     - PASS
+     - PASS
+     - FAIL, goals: cell area
+     - FAIL, goals: cell area
+   * - Setup / hold at SS and FF
+     - +27.1 / +4.8 ps
+     - +63.4 / +4.8 ps
+     - +26.4 / +8.2 ps
+     - +81.4 / +8.2 ps
+   * - Power on the workload
+     - 5.440 mW
+     - 4.887 mW
+     - 72.19 mW
+     - 64.98 mW
+   * - Cell area
+     - 2,118.1 um2
+     - 2,118.1 um2
+     - 7,274.5 um2
+     - 7,274.5 um2
+   * - IR drop at peak, worst rail
+     - 0.265% (VDD_SW)
+     - 0.234%
+     - 1.685% (VDD)
+     - 1.515%
+   * - Clock slew at TT
+     - 25.8 ps
+     - 25.8 ps
+     - 45.7 ps
+     - 45.7 ps
+
+``make checks`` on the same layouts passed every step but the instance count:
+flat timing 96 of 96 at each grade (setup +26.9 ps at 1.2 GHz and +81.9 ps at
+the base grade, hold +4.9 ps), the targets 33 of 33 at each grade (``clk``
+insertion 399.6 ps and skew 28.5 ps flat at SS, SLVT 5.10% of the block,
+slice utilization 59.2% at the floorplan), the top's floorplan check,
+isolation 37 of 37, scan shift 19 of 19, reset from unknown 12 of 12, the power
+cut 38 of 38 and the spare cells (the farthest top cell 32.9 um from a
+cluster). The instance count gives 139,326 functional instances against
+125,000, with 676 spare cells apart.
+
+Threshold mix of the final netlists (logic, buffers and clock tree):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - RVT
+     - LVT
+     - SLVT
+   * - Top (53,946 cells)
+     - 45,920 (85.1%)
+     - 5,533 (10.3%)
+     - 2,493 (4.6%)
+   * - Slice (10,757 cells)
+     - 8,780 (81.6%)
+     - 1,396 (13.0%)
+     - 581 (5.4%)
+
+The crosstalk bound on these layouts (``make crosstalk``, 1200mhz) gives, by
+class (func, SS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Nominal coupling
+     - Bound
+   * - Whole design
+     - +26.9 ps
+     - -0.2 ps (``u_ingress2.head_data[3]`` to
+       ``u_dispatch_register7.req_operand_a[3]``)
+   * - Dispatch to slice inputs
+     - +95.8 ps
+     - +30.9 ps
+   * - Router inputs
+     - +43.2 ps
+     - +12.5 ps
+   * - Router outputs
+     - +71.4 ps
+     - +7.9 ps
+   * - Load-store inputs
+     - +26.9 ps
+     - +21.9 ps
+   * - Bank outputs
+     - +86.7 ps
+     - +67.8 ps
+   * - Slice outputs, reply merge, credits
+     - +89.3 ps or more
+     - +37.1 ps or more
+
+Hold at FF with the coupling at zero is +2.4 ps in func and +1.5 ps in
+slices_off. Of 2,392 screened nets (7,397 counting every copy), four at the top
+stand over 25% of VDD: ``net16284`` (29.5%, a clock gate enable driven by a
+BUFx3 on 7.3 fF), ``net28337`` (27.6%), the clock root ``clknet_0_clk``
+(25.9%) and ``net28075`` (25.5%). Every one has twice the spacing. Their worst
+neighbours switch in 10 to 15 ps, so the bump follows the share of coupling in
+the net's load and the driver's resistance, and a stronger driver is the cure
+left to try.
+
+Area and instances
+------------------
+
+The slew limit is the step that brought the bound from about -53 ps to about
+-27 ps (trials b and d), and it is also what puts the top's area and the
+block's instances over their targets. Counted by ``flow/reports/instance_counts.py``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Repair buffers and inverters, slice / top
+     - Functional instances of the block
+   * - Trial a, no slew limit
+     - 1,007 / 12,152
+     - 122,278
+   * - Trial b, no slew limit
+     - 1,006 / 11,822
+     - 121,478
+   * - Trial g, the release's flow with a 150 ps limit
+     - 1,284 / 16,310
+     - 128,737
+   * - Release 2.0, 100 ps limit
+     - 1,765 / 22,731
+     - 139,326
+
+Trial g's bound was -71.1 ps, with hold at zero coupling -3.3 ps and 7 glitch
+nets, so a looser limit gives back the bound before it gives back the
+instances. Three means were tried against the bound (spacing rules, the slew
+limit with hold against uncoupled wires, and three times the spacing or a
+region for the output FIFO's head), and two slew limits against the area. The
+top's cell area (7,274.5 um2 against 6,900), the instances (139,326 against
+125,000) and the bound stay in ``signoff/pending`` with these figures. A limit
+on long nets alone, where the coupling lies, is the next step.
+
+Not run or not checked
+----------------------
+
+- ``signoff run --release`` and ``make handoff`` on a clean clone: not run.
+  The hand-off's acceptance of an OPEN report was tried on stand-in reports
+  only.
+- The worst paths by class are given from the flat bound's groups above, not
+  from ``make final-paths``.
+- Sign-off's routing check holds the nets with a spacing rule to the LEF's
+  spacing, not to the rule's.
