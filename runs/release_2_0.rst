@@ -327,3 +327,29 @@ Not run or not checked
   from ``make final-paths``.
 - Sign-off's routing check holds the nets with a spacing rule to the LEF's
   spacing, not to the rule's.
+
+Whole-die DRC
+-------------
+
+``make top-drc-full`` ran on the merged GDS of the 1.2 GHz top's layout, with
+the rules that ``pincoya_amo_1200mhz``'s sign-off met in its windows as the
+known set (16 rules). The 190 tiles ran on two workers from both ends of the
+tile list, seven tiles at a time each, because the first worker alone would
+have run past the time left: the second worker took the tiles that the first
+had not started, and the first was stopped once every tile had its report, so
+the last of its tiles ran twice. ``make top-drc-judge`` then read the 190
+reports and ran its second pass, in 17 minutes.
+
+::
+
+    drc: 190 tiles read, 2 of them cut again with a wider margin, 444796 markers in their margins left to their neighbours
+    drc: 22466 markers in 14 rules
+    drc: LIG.LISD.S.7 ... has 244 markers inside kit cells, each also on the cell drawn alone
+    drc: LIG.SDT.S.8 ... has 3 markers inside kit cells, each also on the cell drawn alone
+    drc: every rule with markers is among the 16 known rules
+
+The first pass had 22,915 markers in 17 rules, with latch-up markers in the
+two tiles of ``u_slice1`` and ``u_slice5`` that fall between the slice's tap
+columns, as on release 1.0's layout. Cut again with an 8 um margin, they hold
+none. The LIG.LISD.S.7 and LIG.SDT.S.8 markers lie inside kit cells (the first
+of them in a ``TIELOx1``), each also on the kit's cell drawn alone.

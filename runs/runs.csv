@@ -78,3 +78,4 @@ release_2_0_record,amo_slice,signoff,63.4,0,4.8,0,0,2118,47b1df2,whole run with 
 release_2_0_record,pincoya_amo_1200mhz,signoff,26.4,0,8.2,0,0,7274,47b1df2,whole run with --record: SIGNOFF FAIL on goals (cell area 7274.5 um2); 72.19 mW; flat +26.9/+4.9 ps; 139326 functional instances
 release_2_0_record,pincoya_amo,signoff,81.4,0,8.2,0,0,7274,47b1df2,whole run with --record at 941 ps: SIGNOFF FAIL on goals (cell area 7274.5 um2); 64.98 mW; flat +81.9/+4.9 ps
 release_2_0_crosstalk,pincoya_amo_1200mhz,crosstalk,-0.2,,1.5,,,7274,47b1df2,make crosstalk at 1200mhz: bound -0.2/-0.2 ps; hold at 0x +1.5 ps; 4 glitch nets over 25% (worst net16284 29.5%)
+release_2_0_drc_full,pincoya_amo_1200mhz,drc,,,,,0,7274,47b1df2,make top-drc-full on two workers then make top-drc-judge (17 min): 22466 markers in 14 of the 16 known stock rules and 247 inside kit cells; no rule beyond a stock block's

@@ -1,34 +1,80 @@
 # Pincoya-AMO
 
 Pincoya-AMO is the global-address translation and remote atomic unit of one
-compute tile, in ASAP7 at 1.0625 GHz (941 ps). Four router ports bring load,
-store and atomic requests (add, swap, compare-swap, logic, signed and unsigned
-min and max), which a crossbar steers to eight atomic slices, one for each
-local-store bank. Each slice queues its requests, forwards results between
-operations on one word so that they never stall, and returns the word's old
-value; the replies leave on their request's port in order. A translation
-pipeline looks up a 256-entry segment table in one SRAM for the tile's own
-load-store requests, and a register port on its own clock reaches the table.
-The slices are one hardened partition, `amo_slice`, placed eight times on the
-switched supply VDD_SW; the top level, `pincoya_amo`, stays on VDD and clamps
-every slice output.
+compute tile, in ASAP7, built at 1.2 GHz (833 ps) and signed off on the same
+layout at 1.2 GHz and at the base grade of 1.0625 GHz (941 ps). Four router
+ports bring load, store and atomic requests (add, swap, compare-swap, logic,
+signed and unsigned min and max), which a crossbar steers to eight atomic
+slices, one for each local-store bank. Each slice queues its requests,
+forwards results between operations on one word so that they never stall, and
+returns the word's old value. The replies leave on their request's port in
+order. A translation pipeline looks up a 256-entry segment table in one SRAM
+for the tile's own load-store requests, and a register port on its own clock
+reaches the table. The slices are one hardened partition, `amo_slice`, placed
+eight times on the switched supply VDD_SW. The top level, `pincoya_amo`, stays
+on VDD and clamps every slice output.
 
 <img src="runs/pincoya_amo_final.png" alt="The top level, routed" width="450">
 
-Release 1.2 is commit ba41fee (run record Release 1.2), release 1.1 is commit
-fbd9250 (run record Release 1.1), and release 1.0 is commit e3846bd (run record
-Release 1.0). Releases are named by their commit, since the repository carries
-no tags. Release 1.2 changes the bank map and the block ID as an ECO on the
-routed top of release 1.1, and cures the crosstalk bound in the same ECO
-(section Release 1.2); the commits after it add its records and documents
-only. Release 1.2 is signed off: `signoff run --release` of the slice and of
-the ECO's configuration through `make signoff`, then `make handoff`, passed on
-a clean clone of ba41fee, both SIGNOFF PASS with every recorded figure equal
-(run record Release 1.2). An earlier state of release 1.2, without the
-crosstalk stage, passed the same at d5905fe. Release 1.1 takes power and area out
-of the block at the same speed, outline and function (section Release 1.1), and
-its `signoff run --release` of both levels passed on a clean clone of fbd9250
-(run record Release 1.1). The figures of each release stay beside the others.
+Release 2.0 (section Release 2.0) is the 1.2 GHz speed grade of release 1.2,
+built again from synthesis in the same outlines. Its figures come from the
+layouts that commit 47b1df2 builds, judged with the configurations of commit
+dedc6b5 and recorded at commit a57bd9c (run record Release 2.0). Release 2.0 is not signed
+off yet: the slice gives SIGNOFF PASS at both grades, and the top fails only
+its cell area goal at both grades, while the block's functional instances and
+the project's crosstalk bound miss their targets (section What is closed and
+what is open). Release 1.2 is commit ba41fee (run record Release 1.2), release
+1.1 is commit fbd9250 (run record Release 1.1), and release 1.0 is commit
+e3846bd (run record Release 1.0). Releases are named by their commit, since the
+repository carries no tags. Release 1.2's layouts and figures rebuild from its
+own commit, but its sign-off's `lock` check compares that commit with the
+present locked sources and limits, which hold release 1.2's folded RTL and the
+limits of the 1.2 GHz grade, and fails there, so that check belongs to its own
+time. The figures of each release stay beside the others.
+
+## Release 2.0
+
+Release 2.0 keeps release 1.2's function, ports, outline, pin plan, bump map,
+power grid and floorplan (design plan, Release 2.0). One set of constraints
+serves both grades, selected by `SPEED_GRADE` (`1200mhz`, the default and the
+built grade, or `base`), and four sign-off configurations judge the same
+layouts: `amo_slice_1200mhz` and `pincoya_amo_1200mhz` at 833 ps, `amo_slice`
+and `pincoya_amo` at 941 ps. Crosstalk is designed into both flows (spacing
+rules on the glitch screen's nets, the clock tree and long late nets, a 100 ps
+slew limit, hold repair against the fast corner's wires without coupling), and
+both levels carry spare gates for metal-only changes.
+
+| Target | Limit | 1.2 GHz grade (833 ps) | Base grade (941 ps) | State |
+|---|---|---|---|---|
+| Setup at SS, every mode | not negative; at least +25 ps flat at the base grade | top +26.4, slice +27.1, flat +26.9 ps | top +81.4, slice +63.4, flat +81.9 ps | met |
+| Hold, 8 ps uncertainty, every corner and mode | not negative | top +8.2, slice +4.8, flat +4.9 ps | the same | met |
+| Block power on the workload | at most 73.4 mW, at most 65.0 mW | 72.19 mW | 64.98 mW | met |
+| Slice power on the workload | at most 5.65 mW, at most 5.00 mW | 5.440 mW | 4.887 mW | met |
+| Slice cell area | at most 2,150 um2 | 2,118.1 um2 | the same layout | met |
+| Top cell area | at most 6,900 um2 | 7,274.5 um2 | the same layout | open |
+| Functional placed instances, spare cells apart | at most 125,000 | 139,326 (676 spare cells apart) | the same layout | open |
+| Static IR drop at 1.25 times peak at 1.2 GHz, levels added | at most 3% on VDD and VDD_SW | VDD 2.11% (top 1.685%), VDD_SW 1.85% (top 1.216%, slice 0.265%) | lower (top 1.515% and 1.092%) | met |
+| Crosstalk bound at 833 ps: setup at 2x coupling, hold at 0x, glitch nets over 25% of VDD | not negative, not negative, none | -0.2 ps, +1.5 ps, 4 nets (worst 29.5%) | not judged | open |
+| Clock insertion and skew, flat at SS | at most 595 ps and 100 ps | 399.6 ps, 28.5 ps | the same tree | met |
+| Clock slew at TT | the kit's 60 ps | 45.7 ps top, 25.8 ps slice | the same | met |
+| SLVT share | at most 25% of cells | 5.10% of the block (top 4.62%, slice 5.40%) | the same layout | met |
+| Slice utilization at the floorplan, spare cells included | 58% +- 2 | 59.2% | the same | met |
+| Channels | at most 12 um | 7.98 um, 10.416 um to the SRAM | the same | met |
+| Spare cells | a cluster within about 40 um of every top cell, two in each slice | 36 at the top (farthest cell 32.9 um), 2 in each slice | the same | met |
+| Testbench figures of release 1.2 | atomics 4.0, same address 1.0, translations 1.0, latency at most 13, record-field 4.0 | 4.0, 1.0, 1.0, 10 cycles, 4.0 (unit-stride 3.415 recorded) | the same | met |
+| Whole-die DRC of the top (`make top-drc-full`) | every marker in the stock rules or inside kit cells | 190 tiles: 22,466 markers in 14 of the 16 stock rules that sign-off's windows met, and 247 inside kit cells; no rule beyond a stock block's | the same GDS | met |
+| Project's scripts on the final netlists | pass | flat timing 96 of 96 and targets 33 of 33 at each grade, floorplan, isolation 37 of 37, scan 19 of 19, reset 12 of 12, power cut 38 of 38, spare cells; the instance count fails (above) | | met but the instance count |
+| Sign-off | SIGNOFF PASS at every level and grade | `amo_slice_1200mhz` PASS, `pincoya_amo_1200mhz` FAIL on cell area alone | `amo_slice` PASS, `pincoya_amo` FAIL on cell area alone | open |
+
+The sign-off figures are from whole runs of `signoff run --record` (commit
+dedc6b5's configurations) on the layouts that commit 47b1df2 builds, recorded
+in `runs/signoff.csv`; the flat, target and crosstalk figures are from `make
+checks` and `make crosstalk` on the same layouts.
+
+What limits it (run record Release 2.0): the 100 ps slew limit that takes the
+crosstalk bound from -71.3 ps to about -0.2 ps also adds about 14,000 repair
+buffers, which put the top's cell area and the block's instances over their
+targets. A 150 ps limit gave 128,737 instances and left the bound at -71.1 ps.
 
 ## Targets and results of release 1.0
 
@@ -185,7 +231,10 @@ Release 1.2 is one functional change, made as an ECO on the routed top of
 release 1.1 (design plan, Release 1.2 as an ECO; run record Release 1.2). Bank
 `k` now serves the offsets whose bits 5:3 XOR bits 8:6 equal `k`, so that four
 ports updating one field of consecutive 64-byte records reach four banks, and
-the `ID` register reads 0x414D4F02. The base `rtl/` and `tb/` stay as released
+the `ID` register reads 0x414D4F02. This section describes release 1.2 at its
+commit ba41fee, where the ECO's patches, configuration and scripts stand;
+release 2.0 folds the patches into `rtl/` and `tb/` and removes the rest from
+`main`. At ba41fee the base `rtl/` and `tb/` stay as released
 and `make` rebuilds the release 1.1 databases from them; the RTL and test
 changes are the patches in `eco/`, which `make eco-source` applies to a copy.
 `flow/eco/eco.tcl` edits the routed top (12 SLVT XOR2, 2 port buffers, 3 gates
@@ -253,12 +302,30 @@ Review findings of release 1.1 in this release (run record Release 1.2):
 
 ## What is closed and what is open
 
-The figures below name their runs and commits; the README's own figures of
-release 1.1 come from the record run on commit edf97a3, whose design and flow
-equal release 1.1 (commit fbd9250).
+The figures below name their runs and commits. Release 2.0's come from the
+whole sign-off runs and the project's scripts on the layouts of commit 47b1df2
+(run record Release 2.0).
 
 Closed:
 
+- Release 2.0's sources and method: release 1.2 folded into `rtl/` and `tb/`,
+  the ECO out of `main`, one constraint set for both grades, four sign-off
+  configurations, `make signoff` over both grades that goes on past a pending
+  configuration (design review G1), the hand-off's SDC for each grade, and the
+  design review rows G1 to G5.
+- At 833 ps and at 941 ps on the same layouts: setup and hold at every corner
+  and mode at both levels and flat (flat +26.9 and +81.9 ps setup, +4.9 ps
+  hold), the slice's power (5.440 and 4.887 mW), the block's power at 1.2 GHz,
+  the slice's cell area (2,118.1 um2), IR drop, clock insertion and skew (399.6
+  ps and 28.5 ps flat at SS), the clock slew at TT, SLVT (5.10% of the block),
+  the slice's utilization (59.2%), channels, the spare cell rules, isolation,
+  scan, reset from unknown, the four-state power cut, and the testbench's
+  figures of release 1.2 with the record-field phase's 4.0 atomics a cycle.
+- The slice gives SIGNOFF PASS at both grades (`amo_slice_1200mhz`,
+  `amo_slice`).
+- The whole-die DRC of the top on the 2.0 layout (`make top-drc-full`, run
+  record Release 2.0): every marker in the stock rules that sign-off's windows
+  met, or inside kit cells.
 - Release 1.2: every target of the design plan's Targets of release 1.2 is
   met, the ECO's configuration gives SIGNOFF PASS with its goals and `[frozen]`
   table, and the project's scripts pass on the ECO's netlists (section Release
@@ -303,15 +370,20 @@ Closed:
 
 Open:
 
-- Nothing of the statement's targets or of releases 1.1 and 1.2's, and the
-  bench has no miss to list.
-- Crosstalk (F2): after the ECO's crosstalk stage, three clock-gate-enable
-  nets stay over 25% of VDD in the project's glitch screen: `net22280` (26.1%)
-  and `_12953_` (25.4%) at the top, and `_04654_` inside every slice (25.5%),
-  whose layout is release 1.1's (run record Release 1.2, section Crosstalk).
-  Driver size, spacing and layers were tried on the top's nets. The bound is
-  not a check of the statement's sign-off, and release 1.1's layout still
-  fails it.
+- The top's cell area: 7,274.5 um2 against 6,900 um2 at both grades, the only
+  failed item of both top sign-off runs (`signoff/pending`).
+- The block's functional placed instances: 139,326 against 125,000
+  (`make check-instances`).
+- The crosstalk bound at 833 ps: setup at SS with the coupling at two times is
+  -0.2 ps on one crossbar path (`u_ingress2.head_data[3]` to
+  `u_dispatch_register7.req_operand_a[3]`), and four screened nets at the top
+  stand over 25% of VDD (worst 29.5%). Hold with the coupling at zero passes
+  (+1.5 ps). Its cures and the area trade against them are in the run record
+  Release 2.0.
+- Release 2.0 has not had its `signoff run --release` on a clean clone, nor
+  `make handoff` on real reports.
+- Release 1.2's three glitch nets are gone with its layout; release 2.0's own
+  are listed above.
 - The unit-stride pattern drops from 4.0 to 3.415 atomics a cycle with
   release 1.2's map (design review V1), recorded and not held to a target.
 - At the block's top the reply buffer's full flag with its pop term stuck is
@@ -327,7 +399,7 @@ the final databases and reads each back; the integration notes describe them.
 
 | Level | Views |
 |---|---|
-| `pincoya_amo` | GDS with the slices merged; abstract LEF (pins on their edges and layers, M1 to M8 obstructed, VDD, VDD_SW and VSS pins on M9 at the bumps); Liberty at SS, TT and FF for the mode func; netlist, and one with supply pins; SPEF at SS, TT and FF; SDC of func, slices_off and shift; UPF; bump map |
+| `pincoya_amo` | GDS with the slices merged; abstract LEF (pins on their edges and layers, M1 to M8 obstructed, VDD, VDD_SW and VSS pins on M9 at the bumps); Liberty at SS, TT and FF for the mode func; netlist, and one with supply pins; SPEF at SS, TT and FF; SDC of func, slices_off and shift for each grade (`_1200mhz`, `_base`); UPF; bump map |
 | `amo_slice` | LEF, Liberty at SS, TT and FF, netlist, SPEF and GDS, as the top used them |
 
 ## Use
@@ -340,23 +412,22 @@ ASAP7 platform, Verilator, Yosys, KLayout and, for `make model`, Debian's
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: `.ci/run`, which runs `signoff run signoff/pincoya_amo.toml --only lock,design,bench`, the ECO configuration's `lock,design,bench,mutants,coverage` on the patched copy, the function checks of the slice, the slice's flow to placement with equivalence, its floorplan and scan check and `signoff run --early`, the slice's views, and the top's flow to placement with `signoff run --early` and the top's floorplan check |
+| `make ci` | The test command: `.ci/run`, which runs the `lock` and `design` checks of all four configurations with the bench, mutants and coverage of `signoff/pincoya_amo_1200mhz.toml`, the slice's flow to placement with equivalence, its floorplan and scan check and `signoff run --early`, the slice's views, the top's flow to placement with `signoff run --early` and the top's floorplan check, and the spare cell check on the placed layouts |
 | `tb/run.sh` | Builds the testbench and runs its twelve runs |
 | `make model` | Runs the two protocol models (outside CI) |
-| `make signoff-slice` | The slice from RTL to GDS and views, then its whole sign-off |
+| `make signoff-slice` | The slice from RTL to GDS and views, then its whole sign-off at both grades |
 | `make top-signoff` | The top from RTL to GDS, then its whole sign-off |
-| `make signoff` | Both levels from RTL to GDS, the slice's whole sign-off, the ECO and the ECO configuration's whole sign-off, then flat timing, the targets, the top's floorplan check, isolation, scan shift, reset from unknown, the power cut and the instance count on the final netlists; `SIGNOFF_FLAGS=--release` runs the release bars, and `SIGNOFF_JOBS` sets each level's sign-off jobs (4) |
-| `make handoff` | The hand-off views into `build/handoff/`, each read back; the top's from the ECO's final database |
-| `make eco-source`, `make eco-layout`, `make eco-gds` | The patched copy of the sources, the ECO on release 1.1's routed top (`flow/eco/eco.tcl`, 8 threads), and its filled and extracted layout |
-| `make eco-signoff`, `make eco-checks` | The ECO configuration's whole sign-off (`SIGNOFF_FLAGS`, `SIGNOFF_JOBS`), and the project's scripts on the ECO's netlists |
-| `make crosstalk`, `make eco-crosstalk` | The crosstalk bound of release 1.1's or the ECO's flat design on sign-off's extraction (fails while the bound fails) |
-| `make crosstalk-sizes`, `make eco-crosstalk-sizes` | Trial sizes for the cures of a failed bound, on that bound's runs: late paths on the bound's extraction and drivers of the glitch nets, within each cell's room to grow |
-| `make eco-record-field-before` | The `same_address` run with release 1.1's RTL and map, for the record-field figure before the change |
+| `make signoff` | Both levels from RTL to GDS at 833 ps, the whole sign-off of the four configurations (`amo_slice_1200mhz`, `amo_slice`, `pincoya_amo_1200mhz`, `pincoya_amo`), flat timing and the targets at both grades, the top's floorplan check, isolation, scan shift, reset from unknown, the power cut, the instance count and the spare cells on the final netlists, and the crosstalk bound at 833 ps; every step runs even after a failure, and the target fails at the end if any did. `SIGNOFF_FLAGS=--release` runs the release bars on the configurations without pending rows and the others whole, and `SIGNOFF_JOBS` sets the sign-off jobs (4) |
+| `make checks` | The project's scripts on the final netlists, as `make signoff` runs them |
+| `make handoff` | The hand-off views into `build/handoff/`, with one SDC set for each grade, each read back; it takes a layout whose failed sign-off items are all pending, and says which grade is open |
+| `make crosstalk` | The crosstalk bound of the flat design on sign-off's extraction at `SPEED_GRADE` (1200mhz), which fails while the bound fails |
+| `make crosstalk-sizes` | Trial sizes for the cures of a failed bound, on that bound's runs: late paths on the bound's extraction and drivers of the glitch nets, within each cell's room to grow |
+| `make check-spares`, `make spare-lists` | The spare cell rules on the final layouts (every top cell within 40 um of a cluster, two complete clusters in the slice), and a list of every spare with its place; `make check-spares-faults` sees the check fail on broken copies |
 | `make top-drc-full` | The platform's KLayout deck over the whole GDS of the top (outside CI), in tiles, then `make top-drc-judge` |
 | `make top-drc-judge` | The whole-die DRC's second pass and summary, on the tiles' reports as they stand |
-| `make final-paths` | The worst paths of each level by class, after `make signoff` |
+| `make final-paths` | The worst paths of each level by class at `SPEED_GRADE`, after `make signoff` |
 | `make power-groups` | Each level's power on the workload by group, after its whole sign-off |
-| `make check-instances` | The block's functional placed instances against the release 1.1 target (last step of `make signoff`) |
+| `make check-instances` | The block's functional placed instances, spare cells apart, against the target of 125,000 |
 | `make hold-trial`, `make repair-trial` | Hold repair, or the rebuild of the repair buffers, tried again on a build's database after the clock tree (`TRIAL_LEVEL`, `TRIAL_MARGIN`, `TRIAL_DELAY_CELLS`, `TRIAL_THRESHOLD`, `TRIAL_BUILD`) |
 | `make slice-inputs` | The earliest data at each slice input against that slice's mean clock, in the flat view at FF |
 
