@@ -363,7 +363,8 @@ Closed:
   1.1 (`make top-drc-full`; run record Whole-die DRC of the top): every marker
   in the rules that sign-off's windows met and that stock blocks break too, or
   the kit cells' own.
-- CI (`make ci`) passes on a clean checkout (run record Release 1.2).
+- CI (`make ci`) passes on a clean checkout: 6 of 6 steps on a clean clone of
+  commit 59f82f4 with an empty HOME, in 680 s.
 - The specification, the design-review record, the protocol models and their
   findings, the RTL at full size, the testbench (twelve runs, all passing), the
   constraints of every mode, and both levels' flows from RTL to GDS.
