@@ -221,11 +221,15 @@ module reg_port
   // Four-phase handshake with an extra flag. command_busy rises when a request is
   // taken and falls with command_ack, so after rrst_n has dropped the request the
   // rclk side can still tell a command in progress from an idle clk side.
+  // rst_n keeps an acknowledge while its request is still high: the request's
+  // fall may cross after the release, and the served command must not be taken
+  // again. A command not yet acknowledged is dropped and taken again after the
+  // reset, from the level of its request, once the sweep has ended.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      command_busy <= 1'b0;
+      command_busy <= command_ack & command_request_sync;
       tbl_cmd_valid <= 1'b0;
-      command_ack <= 1'b0;
+      command_ack <= command_ack & command_request_sync;
     end else if (!command_busy) begin
       command_busy <= command_request_sync;
       tbl_cmd_valid <= command_request_sync;
@@ -250,10 +254,11 @@ module reg_port
   assign tbl_cmd_index = command_index;
   assign tbl_cmd_wdata = {stage_word[3], stage_word[2], stage_word[1], stage_word[0]};
 
-  // status snapshot
+  // status snapshot; as above, rst_n keeps an acknowledge while its request is
+  // still high, so that a served read is not taken again after the release
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      status_ack <= 1'b0;
+      status_ack <= status_ack & status_request_sync;
     end else begin
       status_ack <= status_request_sync;
     end

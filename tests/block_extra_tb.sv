@@ -8,7 +8,7 @@ module block_extra_tb;
   localparam int RESET_CYCLES = 12;
   localparam int READY_WAIT = 100;
   localparam int STALL_CYCLES = 8;
-  localparam longint RUN_LIMIT = 30000;
+  localparam longint RUN_LIMIT = 80000;
   localparam int MAX_ERRORS = 20;
 
   int unsigned seed = 1;
@@ -509,6 +509,217 @@ module block_extra_tb;
     wait_idle(2000);
   endtask
 
+  // register master, four-phase from the rclk side
+  localparam int REGISTER_WAIT_EDGES = 200;
+
+  realtime ack_rose_at = 0.0;
+  realtime rclk_fell_at = -1.0;
+
+  always @(posedge reg_ack)
+    ack_rose_at = $realtime;
+
+  // Called at a falling rclk edge and returns at one, where the next access may
+  // start.
+  task automatic register_handshake(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                    output logic [31:0] read_data);
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = data;
+    reg_req = 1'b1;
+    for (int edges = 0; reg_ack !== 1'b1; edges++) begin
+      if (edges == REGISTER_WAIT_EDGES) begin
+        fail($sformatf("no reg_ack for access to %h", address));
+        break;
+      end
+      @(negedge rclk);
+    end
+    read_data = reg_rdata;
+
+    reg_req = 1'b0;
+    for (int edges = 0; reg_ack !== 1'b0; edges++) begin
+      if (edges == REGISTER_WAIT_EDGES) begin
+        fail($sformatf("reg_ack stayed high after access to %h", address));
+        break;
+      end
+      @(negedge rclk);
+    end
+    rclk_fell_at = $realtime;
+  endtask
+
+  task automatic register_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    if ($realtime != rclk_fell_at)
+      @(negedge rclk);
+    register_handshake(1'b1, address, data, ignored);
+  endtask
+
+  task automatic register_read(input logic [11:0] address, output logic [31:0] data);
+    if ($realtime != rclk_fell_at)
+      @(negedge rclk);
+    register_handshake(1'b0, address, '0, data);
+  endtask
+
+  task automatic stage_entry(input logic [127:0] entry);
+    for (int k = 0; k < 4; k++)
+      register_write(ADDR_STAGE0 + 12'(4 * k), entry[32 * k +: 32]);
+  endtask
+
+  task automatic read_entry(input logic [7:0] index, output logic [127:0] entry);
+    logic [31:0] word;
+    register_write(ADDR_COMMAND, 32'(index));
+    for (int k = 0; k < 4; k++) begin
+      register_read(ADDR_STAGE0 + 12'(4 * k), word);
+      entry[32 * k +: 32] = word;
+    end
+  endtask
+
+  function automatic logic [127:0] full_entry(input logic [6:0] tile, input logic [55:0] base);
+    segment_entry_t entry;
+    entry.spare = 1'b0;
+    entry.permissions = '1;
+    entry.valid = 1'b1;
+    entry.tile = tile;
+    entry.limit = '1;
+    entry.base = base;
+    return entry;
+  endfunction
+
+  task automatic timed_table_write(input logic [7:0] index, output realtime requested_at,
+                                   output realtime acknowledged_at);
+    logic [31:0] ignored;
+    if ($realtime != rclk_fell_at)
+      @(negedge rclk);
+    requested_at = $realtime;
+    register_handshake(1'b1, ADDR_COMMAND, 32'h100 | 32'(index), ignored);
+    acknowledged_at = ack_rose_at;
+  endtask
+
+  // table write acknowledged across an rst_n pulse
+  localparam logic [7:0] PULSE_ENTRY = 8'd30;
+  localparam int PULSE_SWEEP_LIMIT = SWEEP_CYCLES + 40;
+  localparam int PULSE_POLL_LIMIT = 40;
+  localparam int PULSE_STEPS = 16;
+  localparam int PULSE_MIN_IN_WINDOW = 30;
+
+  realtime command_latency = 0.0;
+  int pulse_trials = 0;
+  int pulse_in_window = 0;
+  int pulse_zero_seen = 0;
+  int pulse_entry_seen = 0;
+
+  task automatic pulse_trial(input int hold, input real ack_after);
+    logic [127:0] entry;
+    logic [127:0] later_entry;
+    logic [127:0] expected;
+    logic [127:0] found;
+    logic [31:0] status;
+    realtime requested_at;
+    realtime acknowledged_at;
+    realtime released_at;
+    realtime ready_at;
+    real ack_cycles;
+    bit before_sweep;
+    string timing;
+    string note;
+
+    entry = full_entry(7'd1, 56'h00_0A11_0000_0000 + 56'(pulse_trials));
+    later_entry = full_entry(7'd99, 56'h00_0B22_0000_0000 + 56'(pulse_trials));
+    stage_entry(entry);
+
+    fork
+      begin
+        timed_table_write(PULSE_ENTRY, requested_at, acknowledged_at);
+        stage_entry(later_entry);
+        status = '0;
+        for (int polls = 0; !status[STATUS_TABLE_READY]; polls++) begin
+          if (polls == PULSE_POLL_LIMIT) begin
+            fail($sformatf("table not ready after %0d STATUS reads", PULSE_POLL_LIMIT));
+            break;
+          end
+          register_read(ADDR_STATUS, status);
+        end
+      end
+
+      // pin timed from the request so that an undisturbed reg_ack would come
+      // ack_after cycles after rst_n rises
+      begin
+        wait (reg_req === 1'b1);
+        #(command_latency - (ack_after + real'(hold)) * period_ns) rst_n = 1'b0;
+        #(real'(hold) * period_ns) rst_n = 1'b1;
+        released_at = $realtime;
+        if (ls_req_ready !== 1'b0)
+          fail("ls_req_ready not low when rst_n rose");
+        for (int waited = 0; ls_req_ready !== 1'b1; waited++) begin
+          if (waited == PULSE_SWEEP_LIMIT) begin
+            fail($sformatf("ls_req_ready still low %0d cycles after rst_n rose", PULSE_SWEEP_LIMIT));
+            break;
+          end
+          @(negedge clk);
+        end
+        ready_at = $realtime;
+      end
+    join
+
+    read_entry(PULSE_ENTRY, found);
+
+    ack_cycles = (acknowledged_at - released_at) / period_ns;
+    before_sweep = acknowledged_at < ready_at;
+    expected = before_sweep ? '0 : entry;
+    pulse_trials++;
+    // window of 0.5 to 4 cycles, with 0.01 cycle for the pin times' rounding to 1 ps
+    if (ack_cycles > 0.49 && ack_cycles < 4.01)
+      pulse_in_window++;
+    if (found === '0)
+      pulse_zero_seen++;
+    else if (found === entry)
+      pulse_entry_seen++;
+    if (found !== expected) begin
+      timing = $sformatf("rst_n held %0d cycles, reg_ack %.2f cycles after it rose, %s the sweep ended", hold,
+                         ack_cycles, before_sweep ? "before" : "after");
+      note = found === later_entry ? " (staging words written after reg_ack)" : "";
+      fail($sformatf("%s: entry %0d is %h%s, expected %h", timing, PULSE_ENTRY, found, note, expected));
+    end
+  endtask
+
+  // The undisturbed write gives the request to acknowledge time. Each trial then
+  // places the rise of rst_n a quarter cycle further ahead of that acknowledge.
+  task automatic reset_pulse_sweep();
+    logic [127:0] entry;
+    logic [127:0] found;
+    realtime requested_at;
+    realtime acknowledged_at;
+
+    entry = full_entry(7'd1, 56'h00_0A11_FFFF_0000);
+    stage_entry(entry);
+    timed_table_write(PULSE_ENTRY, requested_at, acknowledged_at);
+    command_latency = acknowledged_at - requested_at;
+    read_entry(PULSE_ENTRY, found);
+    if (found !== entry)
+      fail($sformatf("entry %0d is %h after a plain write of %h", PULSE_ENTRY, found, entry));
+
+    // the earliest trial lowers rst_n 22 cycles before that acknowledge
+    if (command_latency < 22.0 * period_ns) begin
+      fail($sformatf("COMMAND write acknowledged %.2f cycles after reg_req, too soon to place the pulses",
+                     command_latency / period_ns));
+      return;
+    end
+
+    for (int hold = 8; hold <= 12; hold++) begin
+      for (int step = 1; step <= PULSE_STEPS; step++)
+        pulse_trial(hold, 0.25 * real'(step));
+
+      // earlier pulses, which can reach the command before its table access
+      pulse_trial(hold, 7.0);
+      pulse_trial(hold, 10.0);
+    end
+
+    $display("reset pulses: %0d trials, %0d with reg_ack in the window, entry read 0 in %0d and as written in %0d",
+             pulse_trials, pulse_in_window, pulse_zero_seen, pulse_entry_seen);
+    if (pulse_in_window < PULSE_MIN_IN_WINDOW)
+      fail($sformatf("only %0d trials had reg_ack 0.5 to 4 cycles after rst_n rose, at least %0d needed",
+                     pulse_in_window, PULSE_MIN_IN_WINDOW));
+  endtask
+
   initial begin
     int rounds;
     wait (checking);
@@ -537,6 +748,9 @@ module block_extra_tb;
       fail($sformatf("%0d isolated replies timed, expected %0d", isolated_seen, PORTS));
     if (replies_taken != requests_made)
       fail($sformatf("%0d replies taken for %0d requests", replies_taken, requests_made));
+
+    reset_pulse_sweep();
+
     $display("block_extra_tb: %0d requests, %0d bank writes checked, %0d fill rounds, latency %0d, %0d cycles",
              requests_made, writes_seen, rounds, max_isolated_latency, cycle);
     if (errors == 0)
