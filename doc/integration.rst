@@ -9,14 +9,14 @@ on VDD_SW, which the chip switches off while the tile carries no remote traffic.
 VSS is common. Signals connect at pins on the four edges on M4 to M6, and the
 supplies at a bump array on M9. The chip routes no signal over the block.
 
-Figures marked sign-off come from the whole runs of the ``signoff`` command of
-release 1.1, with the final limits and the goals of release 1.1, run by ``make
-signoff`` on a clean clone of commit edf97a3 (run record Power and area
-recovery, section Sign-off of release 1.1) and recorded in
-``runs/signoff.csv``; release 1.1 (commit fbd9250) has the same design and
-flow. Figures marked flat come from the project's flat timing and target
-scripts in that run, on the routed top with the routed slices. The corners are SS (0.63 V, 100 C), TT
-(0.70 V, 25 C) and FF (0.77 V, 0 C).
+These notes describe the layout of release 2.0 that commit ed62a96 builds.
+Figures marked sign-off come from whole runs of the ``signoff`` command on that
+layout, in the configurations ``pincoya_amo_1200mhz`` (833 ps) and
+``pincoya_amo`` (941 ps), recorded in ``runs/signoff.csv`` (run record Release
+2.0, section Register-port repair). Figures marked flat come from the project's
+flat timing and target scripts (``make checks``) on the same routed top with the
+routed slices. The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
+(0.77 V, 0 C).
 
 Pins
 ----
@@ -96,9 +96,11 @@ The chip must guarantee the following outside the block.
   reads sampled two or more edges after it.
 - ``scan_en`` and ``test_mode`` are 0 in functional operation.
 
-Sign-off met all budgets in the three modes. Its worst setup slack, +61.2 ps at
-SS, is on a path from ``ls_req_valid`` to the translation's fault credits. The
-worst router input has +73.7 ps in flat timing.
+Sign-off met all budgets in the three modes at both grades. Its worst setup
+slack at SS, +28.5 ps at 1.2 GHz and +83.5 ps at the base grade, is on the
+path from ``ls_rsp_ready`` to the fault buffer's stored entries. The worst router
+input has +52.3 ps at 1.2 GHz and +117.3 ps at the base grade in flat timing,
+and the worst router output +47.5 ps and +112.5 ps.
 
 Bank map
 --------
@@ -127,20 +129,20 @@ chip needs no phase relation between them.
 Clock   Corner  Latest sink (ps)   Skew (ps)    Mean at port registers (ps)
                 flat               flat         sign-off
 ======  ======  =================  ===========  =============================
-clk     SS      417.8              41.9         395.3
-clk     TT      313.4              30.5         297.6
-clk     FF      254.1              24.3         242.9
-rclk    SS      90.8               2.4          89.9
-rclk    TT      65.9               1.9          65.1
-rclk    FF      53.0               2.4          52.0
+clk     SS      418.0              35.1         407.6
+clk     TT      313.4              28.3         307.5
+clk     FF      254.4              24.2         251.5
+rclk    SS      92.8               2.1          92.1
+rclk    TT      67.0               1.9          66.4
+rclk    FF      53.5               2.1          52.7
 ======  ======  =================  ===========  =============================
 
 The insertion delay is limited to 595 ps at every corner, to match the
 neighbouring tiles, and the skew across both levels to 100 ps (design plan,
-section Budgets, Clock tree). The flat skew of ``clk`` is taken over all 40,606
-sinks of the block. Sign-off measured 31.9 ps of skew at the top's own registers,
-a spread of 16.5 ps across its 2,284 ``clk`` port registers at SS, and 58.7 ps of
-clock slew at TT against 60 ps.
+section Budgets, Clock tree). The flat skew of ``clk`` is taken over all 40,622
+sinks of the block. The mean arrival is the same at both grades, since one
+layout serves both. Sign-off measured a spread of 16.4 ps across the top's 2,284
+``clk`` port registers at SS and 51.7 ps of clock slew at TT against 60 ps.
 
 Resets
 ------
@@ -254,7 +256,7 @@ supply, the isolation signals ``clamp_pass[k]`` (RTL nets that the flat final
 netlist no longer has), and whether the netlist's clamps are the cells that
 the strategies describe. Sign-off does not read the UPF.
 
-In the record run of release 1.1 the isolation check passed 37 of 37 items on
+On the layout of commit ed62a96 the isolation check passed 37 of 37 items on
 the routed top. The four-state power cut, which drives all slice flip-flops
 unknown and checks the block's outputs and its replies after the wake-up, passed
 38 of 38 on the RTL and the routed netlists, with each slice's 3,994
@@ -290,25 +292,26 @@ along each strap of the bump's net under it, which makes 25 feed points on VDD,
 200 on VDD_SW and 300 on VSS.
 
 Sign-off's power check ran the workload test (``test=workload``, seed 1) in the
-mode func at TT, where the supplies are 0.70 V, and reported 60.05 mW. It counts
-each slice at 4.551 mW, the power of slice 0 in the slice's own sign-off run
-(recorded in ``runs/signoff.csv``), and the SRAM at 5.53 mW, which is its Liberty
-power on the workload (3.03 mW) plus the specification's 2.5 mW. The eight
-slices are the whole load of VDD_SW. VDD carries the top's cells (18.11 mW) and
-the SRAM, and VSS returns all of it. Each current below is that power divided by
-0.70 V.
+mode func at TT, where the supplies are 0.70 V, and reported 71.83 mW at 1.2
+GHz. It counts each slice at 5.440 mW, the power of the slice's own sign-off run
+at that grade (recorded in ``runs/signoff.csv``), and the SRAM at 6.23 mW, which
+is its Liberty power on the workload (3.40 mW) plus the specification's 2.5 mW
+scaled to 1.2 GHz (2.83 mW). The eight slices are the whole load of VDD_SW. VDD
+carries the top's cells (22.08 mW) and the SRAM, and VSS returns all of it. Each
+current below is that power divided by 0.70 V. At the base grade the block
+draws 64.66 mW.
 
 ======  ==========  ============  =====  ================  ===============
 Rail    Power (mW)  Current (mA)  Bumps  Mean a bump (mA)  Static drop
 ======  ==========  ============  =====  ================  ===============
-VDD     23.64       33.8          5      6.75              1.38% (9.67 mV)
-VDD_SW  36.41       52.0          20     2.60              1.02% (7.12 mV)
-VSS     60.05       85.8          20     4.29              1.14% (7.95 mV)
+VDD     28.31       40.4          5      8.09              1.81% (12.65 mV)
+VDD_SW  43.52       62.2          20     3.11              1.22% (8.51 mV)
+VSS     71.83       102.6         20     5.13              1.27% (8.88 mV)
 ======  ==========  ============  =====  ================  ===============
 
-The drops are sign-off's, against the top's share of 2.0% at this power, which
-the design plan (section Budgets, Power and IR drop) derives from 3% at 1.25
-times peak power. The workload is the plan's peak. Each router port sends
+The drops are sign-off's at 1.2 GHz, against the top's share of 2.0% at this
+power, which the design plan (section Budgets, Power and IR drop) derives from
+3% at 1.25 times peak power. The workload is the plan's peak. Each router port sends
 atomics to one bank of the north row, so slices 0 to 3 run one operation a cycle
 and slices 4 to 7 receive no requests. Because each slice is counted at slice
 0's power, the VDD_SW current is overstated. The activity comes from a simulation
@@ -339,16 +342,19 @@ Chain                  Clock     Domain           Flip-flops  Contents
 =====================  ========  ===============  ==========  ====================================
 
 No chain crosses a clock or power domain. The counts come from the scan checks
-of the record run of release 1.1 (1,997 flip-flops in each slice chain; 8,852 in
-three chains, split as the top-level floorplan, section Scan chains, gives). The
+of ``make checks`` on the layout of commit ed62a96 (1,997 flip-flops in each
+slice chain; 8,852 in three chains, split as the top-level floorplan, section
+Scan chains, gives). The
 four flip-flops with an asynchronous clear, the first two stages of each reset
 synchronizer, stay out of the chains.
 
 Both clocks shift at 100 MHz with ``scan_en`` and ``test_mode`` high. All ports
 have the tester's 3.0 ns in that mode, and the sign-off shift setup slack at SS is
-+274.8 ps. Because ``test_mode`` opens the clamps whatever their register holds,
-VDD_SW must be on for scan. The record run of release 1.1 flushed all 19
-chains in simulation on the routed netlists. Capture with ``test_mode`` high has
++171.0 ps with the 1.2 GHz constraints and +279.0 ps with the base grade's, on the
+path from ``rst_n`` into its synchronizer. Because
+``test_mode`` opens the clamps whatever their register holds, VDD_SW must be on
+for scan. The scan check flushed all 19 chains in simulation on the routed
+netlists of commit ed62a96. Capture with ``test_mode`` high has
 no timing mode of its own.
 
 Spare cells
@@ -391,7 +397,7 @@ Every standard cell of the top's logic (taps, fill and decap aside) lies within
 40 um of the centre of a cluster, and every slice holds at least two clusters.
 ``make check-spares`` checks both rules on the final layouts, and that each
 cluster is complete and each unused gate has all its inputs on its own
-cluster's tie net. On release 2.0 the farthest cell of the top lies 32.6 um
+cluster's tie net. On release 2.0 the farthest cell of the top lies 33.1 um
 from a cluster. The top's clusters stand in every free region of the
 floorplan (see the top-level floorplan, section Spare cells):
 
@@ -480,7 +486,7 @@ may be modelled tighter than sign-off timed it. The mode SDC files call
 delays against the mean clock arrival at the block's registers, so the
 integrator needs those procedures or the same computation. One set of RC rules
 serves every corner, and the three SPEF files of the top carry the same wire
-capacitance (102.0 pF in sign-off).
+capacitance (103.6 pF in sign-off).
 
 Estimates and open checks
 -------------------------
@@ -492,35 +498,30 @@ also has no power model of its own, and the power counted for it (see `Bumps and
 supply current`_) overstates its share of the VDD current and of the drop near
 it.
 
-Sign-off times the layout on its extraction without coupling, and from release
-1.1 the top's repair no longer buffers nets into and over the slices against
-switching neighbours. The project's own bound (``make eco-crosstalk``; run record
-Release 1.2, section Crosstalk) passes on release 1.2 for timing: with the
-coupling at twice its value (three times beside much sharper neighbours) the
-flat setup slack at SS is +10.1 ps in func and +13.2 ps in slices_off, and with
-none the hold slack at FF is +3.5 ps or more in every mode. The ECO's crosstalk
-stage got it there by resizing 68 drivers and hold cells in place and routing 42
-reset, scan-enable and clock-gate-enable nets at twice the spacing. Three
-clock-gate-enable nets still have a coupling bump over 25% of VDD in the
-project's screen: ``net22280`` (26.1%) and ``_12953_`` (25.4%) at the top, and
-``_04654_`` inside every slice (25.5%), whose layout is release 1.1's. A bump
-on a clock gate's enable reaches the gated clock only if it lasts through the
-gate's latch while the clock is low, which the screen does not judge. The
-router input and output paths at the west edge are the ones most exposed, and
-a chip-level noise analysis should include them and the spine's wires, which
-cross the slices on M7 only, side by side.
+Sign-off times the layout on its extraction without coupling. Both flows design
+against crosstalk (twice the spacing on reset, scan-enable and clock-gate-enable
+nets, the clock tree and long nets on late paths, a 100 ps slew limit, and hold
+repair against the fast corner's wires at half capacitance), but the project's
+own bound (``make crosstalk``; run record Release 2.0) fails on this layout at
+833 ps. With the coupling at twice its value (three times beside much sharper
+neighbours) the flat setup slack at SS is -11.2 ps in func and -10.7 ps in
+slices_off, on the crossbar from the router ingress registers to the dispatch
+registers. With no coupling the hold slack at FF is -3.5 ps, on the bank read
+data into the slices' capture registers (``bk4_rd_data[19]`` into ``u_slice4``).
+One screened net has a coupling bump over 25% of VDD: ``net22268`` (26.6%), a
+scan-enable net, which is static in functional operation. A chip-level noise
+analysis should include the router ports at the west edge, the bank read data
+and the spine's wires, which cross the slices on M7 only, side by side.
 
 Sign-off runs the DRC deck on 141 of the die's 703 windows of 10 um, drawn with
-its default seed. On release 1.1 it found no violation, and 51,734 markers in
-16 rules that stock blocks break too were not judged. The flow's KLayout deck
-ran over the whole die of release 1.1 in 190 tiles of 20 um (``make
-top-drc-full``, run record Whole-die DRC of the top): every marker lay in the
-16 rules that the windows met and that stock blocks break too, but for 47
-markers of two rules inside the kit cells ``TIEHIx1_ASAP7_75t_L``,
-``TIELOx1_ASAP7_75t_L`` and ``DFFASRHQNx1_ASAP7_75t_R``, which the deck reports
-on each cell drawn alone. On the GDS of release 1.0, four more draws of 141
-windows (seeds 2 to 5) found none, and the whole die gave the same outcome
-with the 13 rules that its windows met. The latch-up rule reaches 30 um and was judged on
+its default seed. On this layout it found no violation, and 55,922 markers in 13
+rules that stock blocks break too were not judged. A second draw (seed 2) found
+none either and met 14 such rules. The flow's KLayout deck ran over the whole
+die in 190 tiles of 20 um (``make top-drc-full``, run record Release 2.0):
+every marker lay in the 14 rules that the two draws met, but for 276 markers of
+three rules inside the kit cells ``TIELOx1``, ``TIEHIx1_ASAP7_75t_L`` and
+``DFFASRHQNx1_ASAP7_75t_R``, which the deck reports on each cell drawn alone.
+The latch-up rule reaches 30 um and was judged on
 clips of 24 um, and of 36 um where a clip fell between a slice's tap columns;
 a device that a clip clears is clear in the whole die, since more layout only
 adds contacts.

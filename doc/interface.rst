@@ -508,7 +508,10 @@ is swept invalid again, and the slices are reset and woken as described below.
 Bank writes that left before the reset stand. The register port is not reset.
 A ``COMMAND`` access waiting on the ``clk`` domain is carried out once the reset
 and the sweep have ended, and a ``STATUS`` access once the reset has ended, so
-software can poll the table-ready bit during the sweep.
+software can poll the table-ready bit during the sweep. Every access is carried
+out exactly once. A ``COMMAND`` access acknowledged before the sweep has ended
+was carried out before the reset, so a table write is swept to zero, and one
+acknowledged later was carried out after the sweep.
 
 Power control
 -------------

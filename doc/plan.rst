@@ -325,7 +325,11 @@ sampled while it changes. The ``clk`` side reads the staging words while its bus
 flag is high, when the ``rclk`` side cannot change them, and it holds the entry
 read back and the status snapshot until the request falls. The ``clk`` side
 answers the level of the synchronized request, so an access that waits through
-``rst_n`` or the sweep is carried out once they have ended.
+``rst_n`` or the sweep is carried out once they have ended. ``rst_n`` keeps the
+``clk`` side's acknowledge and busy flag while the synchronized request is still
+high, because the request's fall may cross only after the release, and a served
+access must not be taken again. An access not yet acknowledged is dropped by the
+reset and taken again from the request's level.
 
 The staging words, the entry number and the command type have no reset. After
 ``rrst_n`` the port takes no access until every flag from the ``clk`` side

@@ -79,3 +79,8 @@ release_2_0_record,pincoya_amo_1200mhz,signoff,26.4,0,8.2,0,0,7274,47b1df2,whole
 release_2_0_record,pincoya_amo,signoff,81.4,0,8.2,0,0,7274,47b1df2,whole run with --record at 941 ps: SIGNOFF FAIL on goals (cell area 7274.5 um2); 64.98 mW; flat +81.9/+4.9 ps
 release_2_0_crosstalk,pincoya_amo_1200mhz,crosstalk,-0.2,,1.5,,,7274,47b1df2,make crosstalk at 1200mhz: bound -0.2/-0.2 ps; hold at 0x +1.5 ps; 4 glitch nets over 25% (worst net16284 29.5%)
 release_2_0_drc_full,pincoya_amo_1200mhz,drc,,,,,0,7274,47b1df2,make top-drc-full on two workers then make top-drc-judge (17 min): 22466 markers in 14 of the 16 known stock rules and 247 inside kit cells; no rule beyond a stock block's
+register_port_repair_record,amo_slice_1200mhz,signoff,27.1,0,4.8,0,0,2118,ed62a96,whole run with --record on the rebuilt (unchanged) slice: SIGNOFF PASS; 5.440 mW
+register_port_repair_record,amo_slice,signoff,63.4,0,4.8,0,0,2118,ed62a96,whole run with --record at 941 ps: SIGNOFF PASS; 4.887 mW
+register_port_repair_record,pincoya_amo_1200mhz,signoff,28.5,0,8.5,0,0,7220,ed62a96,top rebuilt from synthesis with the register-port repair; whole run with --record: SIGNOFF OPEN on goals (cell area 7220.3 um2 pending); 71.83 mW; flat +31.6/+4.9 ps; 138777 functional instances
+register_port_repair_record,pincoya_amo,signoff,83.5,0,8.5,0,0,7220,ed62a96,whole run with --record at 941 ps: SIGNOFF OPEN on goals (cell area 7220.3 um2 pending); 64.66 mW; flat +86.6/+4.9 ps
+register_port_repair_crosstalk,pincoya_amo_1200mhz,crosstalk,-11.2,,-3.5,,,7220,ed62a96,make crosstalk at 1200mhz: bound -11.2/-10.7 ps; hold at 0x -3.5/-3.6 ps; 1 glitch net over 25% (net22268 26.6%)

@@ -18,12 +18,12 @@ on VDD and clamps every slice output.
 
 Release 2.0 (section Release 2.0) is the 1.2 GHz speed grade of release 1.2,
 built again from synthesis in the same outlines. Its figures come from the
-layouts that commit 47b1df2 builds, judged with the configurations of commit
-dedc6b5 and recorded at commit a57bd9c (run record Release 2.0). Release 2.0 is not signed
-off yet: the slice gives SIGNOFF PASS at both grades, and the top fails only
-its cell area goal at both grades, while the block's functional instances and
-the project's crosstalk bound miss their targets (section What is closed and
-what is open). Release 1.2 is commit ba41fee (run record Release 1.2), release
+layouts that commit ed62a96 builds, which holds the register-port repair (run
+record Release 2.0, section Register-port repair). Release 2.0 is not signed
+off yet: the slice gives SIGNOFF PASS at both grades, and the top gives SIGNOFF
+OPEN at both grades with its cell area goal alone pending, while the block's
+functional instances and the project's crosstalk bound miss their targets
+(section What is closed and what is open). Release 1.2 is commit ba41fee (run record Release 1.2), release
 1.1 is commit fbd9250 (run record Release 1.1), and release 1.0 is commit
 e3846bd (run record Release 1.0). Releases are named by their commit, since the
 repository carries no tags. Release 1.2's layouts and figures rebuild from its
@@ -46,35 +46,38 @@ both levels carry spare gates for metal-only changes.
 
 | Target | Limit | 1.2 GHz grade (833 ps) | Base grade (941 ps) | State |
 |---|---|---|---|---|
-| Setup at SS, every mode | not negative; at least +25 ps flat at the base grade | top +26.4, slice +27.1, flat +26.9 ps | top +81.4, slice +63.4, flat +81.9 ps | met |
-| Hold, 8 ps uncertainty, every corner and mode | not negative | top +8.2, slice +4.8, flat +4.9 ps | the same | met |
-| Block power on the workload | at most 73.4 mW, at most 65.0 mW | 72.19 mW | 64.98 mW | met |
+| Setup at SS, every mode | not negative; at least +25 ps flat at the base grade | top +28.5, slice +27.1, flat +31.6 ps | top +83.5, slice +63.4, flat +86.6 ps | met |
+| Hold, 8 ps uncertainty, every corner and mode | not negative | top +8.5, slice +4.8, flat +4.9 ps | the same | met |
+| Block power on the workload | at most 73.4 mW, at most 65.0 mW | 71.83 mW | 64.66 mW | met |
 | Slice power on the workload | at most 5.65 mW, at most 5.00 mW | 5.440 mW | 4.887 mW | met |
 | Slice cell area | at most 2,150 um2 | 2,118.1 um2 | the same layout | met |
-| Top cell area | at most 6,900 um2 | 7,274.5 um2 | the same layout | open |
-| Functional placed instances, spare cells apart | at most 125,000 | 139,326 (676 spare cells apart) | the same layout | open |
-| Static IR drop at 1.25 times peak at 1.2 GHz, levels added | at most 3% on VDD and VDD_SW | VDD 2.11% (top 1.685%), VDD_SW 1.85% (top 1.216%, slice 0.265%) | lower (top 1.515% and 1.092%) | met |
-| Crosstalk bound at 833 ps: setup at 2x coupling, hold at 0x, glitch nets over 25% of VDD | not negative, not negative, none | -0.2 ps, +1.5 ps, 4 nets (worst 29.5%) | not judged | open |
-| Clock insertion and skew, flat at SS | at most 595 ps and 100 ps | 399.6 ps, 28.5 ps | the same tree | met |
-| Clock slew at TT | the kit's 60 ps | 45.7 ps top, 25.8 ps slice | the same | met |
-| SLVT share | at most 25% of cells | 5.10% of the block (top 4.62%, slice 5.40%) | the same layout | met |
+| Top cell area | at most 6,900 um2 | 7,220.3 um2 | the same layout | open |
+| Functional placed instances, spare cells apart | at most 125,000 | 138,777 (676 spare cells apart) | the same layout | open |
+| Static IR drop at 1.25 times peak at 1.2 GHz, levels added | at most 3% on VDD and VDD_SW | VDD 2.26% (top 1.808%), VDD_SW 1.85% (top 1.216%, slice 0.265%) | lower (top 1.623% and 1.092%) | met |
+| Crosstalk bound at 833 ps: setup at 2x coupling, hold at 0x, glitch nets over 25% of VDD | not negative, not negative, none | -11.2 ps, -3.5 ps, 1 net (26.6%) | not judged | open |
+| Clock insertion and skew, flat at SS | at most 595 ps and 100 ps | 418.0 ps, 35.1 ps | the same tree | met |
+| Clock slew at TT | the kit's 60 ps | 51.7 ps top, 25.8 ps slice | the same | met |
+| SLVT share | at most 25% of cells | 5.46% of the block (top 5.54%, slice 5.40%) | the same layout | met |
 | Slice utilization at the floorplan, spare cells included | 58% +- 2 | 59.2% | the same | met |
 | Channels | at most 12 um | 7.98 um, 10.416 um to the SRAM | the same | met |
-| Spare cells | a cluster within about 40 um of every top cell, two in each slice | 36 at the top (farthest cell 32.9 um), 2 in each slice | the same | met |
+| Spare cells | a cluster within about 40 um of every top cell, two in each slice | 36 at the top (farthest cell 33.1 um), 2 in each slice | the same | met |
 | Testbench figures of release 1.2 | atomics 4.0, same address 1.0, translations 1.0, latency at most 13, record-field 4.0 | 4.0, 1.0, 1.0, 10 cycles, 4.0 (unit-stride 3.415 recorded) | the same | met |
-| Whole-die DRC of the top (`make top-drc-full`) | every marker in the stock rules or inside kit cells | 190 tiles: 22,466 markers in 14 of the 16 stock rules that sign-off's windows met, and 247 inside kit cells; no rule beyond a stock block's | the same GDS | met |
+| Whole-die DRC of the top (`make top-drc-full`) | every marker in the stock rules or inside kit cells | 190 tiles: 24,190 markers in 13 of the 14 stock rules that sign-off's windows met in two draws, and 276 inside kit cells; no rule beyond a stock block's | the same GDS | met |
 | Project's scripts on the final netlists | pass | flat timing 96 of 96 and targets 33 of 33 at each grade, floorplan, isolation 37 of 37, scan 19 of 19, reset 12 of 12, power cut 38 of 38, spare cells; the instance count fails (above) | | met but the instance count |
-| Sign-off | SIGNOFF PASS at every level and grade | `amo_slice_1200mhz` PASS, `pincoya_amo_1200mhz` FAIL on cell area alone | `amo_slice` PASS, `pincoya_amo` FAIL on cell area alone | open |
+| Sign-off | SIGNOFF PASS at every level and grade | `amo_slice_1200mhz` PASS, `pincoya_amo_1200mhz` OPEN with cell area pending | `amo_slice` PASS, `pincoya_amo` OPEN with cell area pending | open |
 
-The sign-off figures are from whole runs of `signoff run --record` (commit
-dedc6b5's configurations) on the layouts that commit 47b1df2 builds, recorded
-in `runs/signoff.csv`; the flat, target and crosstalk figures are from `make
-checks` and `make crosstalk` on the same layouts.
+The sign-off figures are from whole runs of `signoff run --record` on the
+layouts that commit ed62a96 builds, recorded in `runs/signoff.csv`; the flat,
+target and crosstalk figures are from `make checks` and `make crosstalk` on the
+same layouts. The earlier layouts of release 2.0, those of commit 47b1df2
+before the register-port repair, and their figures are in the run record.
 
-What limits it (run record Release 2.0): the 100 ps slew limit that takes the
-crosstalk bound from -71.3 ps to about -0.2 ps also adds about 14,000 repair
-buffers, which put the top's cell area and the block's instances over their
-targets. A 150 ps limit gave 128,737 instances and left the bound at -71.1 ps.
+What limits it (run record Release 2.0): the 100 ps slew limit that took the
+crosstalk bound from -71.3 ps to about -0.2 ps on the layouts of commit 47b1df2
+also adds about 14,000 repair buffers, which put the top's cell area and the
+block's instances over their targets. A 150 ps limit gave 128,737 instances and
+left the bound at -71.1 ps. The rebuilt top of commit ed62a96 reads -11.2 ps on
+the bound, and -3.5 ps of hold with no coupling on the bank read data.
 
 ## Targets and results of release 1.0
 
@@ -303,8 +306,8 @@ Review findings of release 1.1 in this release (run record Release 1.2):
 ## What is closed and what is open
 
 The figures below name their runs and commits. Release 2.0's come from the
-whole sign-off runs and the project's scripts on the layouts of commit 47b1df2
-(run record Release 2.0).
+whole sign-off runs and the project's scripts on the layouts of commit ed62a96
+(run record Release 2.0, section Register-port repair).
 
 Closed:
 
@@ -313,19 +316,26 @@ Closed:
   configurations, `make signoff` over both grades that goes on past a pending
   configuration (design review G1), the hand-off's SDC for each grade, and the
   design review rows G1 to G5.
+- The register port carries out every access exactly once across `rst_n`: an
+  acknowledge is kept through the reset while its request is still high, and
+  the block's extra testbench moves `reg_ack` across the release of `rst_n` in
+  quarter cycles (it failed 15 of 90 trials before the repair, and passes at
+  both grades after it). The top was rebuilt from synthesis with the
+  release's flow, and the slice is unchanged.
 - At 833 ps and at 941 ps on the same layouts: setup and hold at every corner
-  and mode at both levels and flat (flat +26.9 and +81.9 ps setup, +4.9 ps
-  hold), the slice's power (5.440 and 4.887 mW), the block's power at 1.2 GHz,
-  the slice's cell area (2,118.1 um2), IR drop, clock insertion and skew (399.6
-  ps and 28.5 ps flat at SS), the clock slew at TT, SLVT (5.10% of the block),
+  and mode at both levels and flat (flat +31.6 and +86.6 ps setup, +4.9 ps
+  hold), the slice's power (5.440 and 4.887 mW), the block's power at both
+  grades (71.83 and 64.66 mW),
+  the slice's cell area (2,118.1 um2), IR drop, clock insertion and skew (418.0
+  ps and 35.1 ps flat at SS), the clock slew at TT, SLVT (5.46% of the block),
   the slice's utilization (59.2%), channels, the spare cell rules, isolation,
   scan, reset from unknown, the four-state power cut, and the testbench's
   figures of release 1.2 with the record-field phase's 4.0 atomics a cycle.
 - The slice gives SIGNOFF PASS at both grades (`amo_slice_1200mhz`,
   `amo_slice`).
-- The whole-die DRC of the top on the 2.0 layout (`make top-drc-full`, run
-  record Release 2.0): every marker in the stock rules that sign-off's windows
-  met, or inside kit cells.
+- The whole-die DRC of the rebuilt top (`make top-drc-full`, run record
+  Release 2.0, section Register-port repair): every marker in the stock rules
+  that sign-off's windows met in two draws, or inside kit cells.
 - Release 1.2: every target of the design plan's Targets of release 1.2 is
   met, the ECO's configuration gives SIGNOFF PASS with its goals and `[frozen]`
   table, and the project's scripts pass on the ECO's netlists (section Release
@@ -364,25 +374,37 @@ Closed:
   in the rules that sign-off's windows met and that stock blocks break too, or
   the kit cells' own.
 - CI (`make ci`) passes on a clean checkout: 6 of 6 steps on a clean clone of
-  commit 59f82f4 with an empty HOME, in 680 s.
+  commit 6401741 with an empty HOME, in 672 s.
 - The specification, the design-review record, the protocol models and their
   findings, the RTL at full size, the testbench (twelve runs, all passing), the
   constraints of every mode, and both levels' flows from RTL to GDS.
 
 Open:
 
-- The top's cell area: 7,274.5 um2 against 6,900 um2 at both grades, the only
-  failed item of both top sign-off runs (`signoff/pending`).
-- The block's functional placed instances: 139,326 against 125,000
+- The top's cell area: 7,220.3 um2 against 6,900 um2 at both grades, the only
+  open item of both top sign-off runs (`signoff/pending`).
+- The block's functional placed instances: 138,777 against 125,000
   (`make check-instances`).
 - The crosstalk bound at 833 ps: setup at SS with the coupling at two times is
-  -0.2 ps on one crossbar path (`u_ingress2.head_data[3]` to
-  `u_dispatch_register7.req_operand_a[3]`), and four screened nets at the top
-  stand over 25% of VDD (worst 29.5%). Hold with the coupling at zero passes
-  (+1.5 ps). Its cures and the area trade against them are in the run record
-  Release 2.0.
+  -11.2 ps in func (`u_ingress0.head_data[64]` to
+  `u_dispatch_register6.req_tag[0]`) and -10.7 ps in slices_off, hold at FF
+  with no coupling is -3.5 ps on the bank read data into the slices
+  (`bk4_rd_data[19]` into `u_slice4`), and one screened net at the top stands
+  over 25% of VDD (`net22268`, 26.6%, a scan-enable net). The layouts of
+  commit 47b1df2 gave -0.2 ps, +1.5 ps and four nets; the rebuilt top moved
+  them (run record Release 2.0, section Register-port repair). The cures tried
+  and the area trade against them are in the same record.
 - Release 2.0 has not had its `signoff run --release` on a clean clone, nor
   `make handoff` on real reports.
+- The register-port repair's weaknesses (run record Release 2.0, section
+  Register-port repair): a command that `rst_n` catches between its table
+  write and its acknowledge is written again after the sweep, with the same
+  data and invisibly to any test; the kept acknowledge may come out of `rst_n`
+  unknown if `rrst_n` has never been asserted, which the integration notes
+  rule out; and at 833 ps the phase between the clocks barely moves over the
+  test's trials.
+- Release 2.0 needs no ECO or metal-change script: release 1.2's ECO runs at
+  its own commit ba41fee.
 - Release 1.2's three glitch nets are gone with its layout; release 2.0's own
   are listed above.
 - The unit-stride pattern drops from 4.0 to 3.415 atomics a cycle with
