@@ -84,3 +84,5 @@ register_port_repair_record,amo_slice,signoff,63.4,0,4.8,0,0,2118,ed62a96,whole 
 register_port_repair_record,pincoya_amo_1200mhz,signoff,28.5,0,8.5,0,0,7220,ed62a96,top rebuilt from synthesis with the register-port repair; whole run with --record: SIGNOFF OPEN on goals (cell area 7220.3 um2 pending); 71.83 mW; flat +31.6/+4.9 ps; 138777 functional instances
 register_port_repair_record,pincoya_amo,signoff,83.5,0,8.5,0,0,7220,ed62a96,whole run with --record at 941 ps: SIGNOFF OPEN on goals (cell area 7220.3 um2 pending); 64.66 mW; flat +86.6/+4.9 ps
 register_port_repair_crosstalk,pincoya_amo_1200mhz,crosstalk,-11.2,,-3.5,,,7220,ed62a96,make crosstalk at 1200mhz: bound -11.2/-10.7 ps; hold at 0x -3.5/-3.6 ps; 1 glitch net over 25% (net22268 26.6%)
+register_port_repair_drc_full,pincoya_amo_1200mhz,drc,,,,,0,7220,ed62a96,make top-drc-full (eight jobs and a second worker of six) and the judge's summary with the known rules of sign-off's default draw and of a drc run with --seed 2: 24190 markers in 13 of 14 known stock rules and 276 inside kit cells; no rule beyond a stock block's
+register_port_repair_drc_seed2,pincoya_amo_1200mhz,drc,,,,,0,7220,ed62a96,signoff run --only drc --seed 2: pass; 56275 markers in 14 stock rules (GATE.S.1 among them) not judged
