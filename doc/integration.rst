@@ -208,13 +208,23 @@ the clamps, so ``pwr_sleep_ack`` falls 13 or 14 ``clk`` edges after the pin.
 The drain ends only when all accepted requests have been answered, so a reply
 port held not ready keeps ``pwr_sleep_ack`` low. If ``pwr_sleep_req`` falls before
 ``pwr_sleep_ack`` has risen, the block returns to normal operation, and VDD_SW must
-not have been switched. A request raised again during the wake-up is taken at its
-end, and the block then returns to sleep without opening the clamps, with
-``pwr_sleep_ack`` still high.
+not have been switched. The block decides at the edge at which ``pwr_sleep_ack``
+would fall, from the request through its synchronizer. A request raised again
+before the tenth ``clk`` edge after the fall is taken at the end of the wake-up,
+and the block returns to sleep without opening the clamps, with
+``pwr_sleep_ack`` still high. One raised later may instead end the wake-up, open
+the clamps and go to sleep again through a normal drain. For such a request the
+chip may take ``pwr_sleep_ack`` as leave to switch VDD_SW off only while it is
+still high three ``clk`` cycles after the request rose. The clamps open and
+``pwr_sleep_ack`` falls at one edge, and the router ready signals rise at the
+next.
 
 ``rst_n`` sets the clamps and resets the slices with their clocks running. After
 the reset the block wakes the slices, or, while ``pwr_sleep_req`` is high, stays
-asleep and raises ``pwr_sleep_ack``, which is low during the reset. VDD_SW can
+asleep and raises ``pwr_sleep_ack``, which is low during the reset. It decides at
+the 13th ``clk`` edge after the ``rst_n`` pin rises: a request raised before the
+tenth edge keeps it asleep, and a later one may open the clamps for a cycle or
+two before it goes to sleep, while ``pwr_sleep_ack`` is still low. VDD_SW can
 therefore stay off through ``rst_n`` as long as ``pwr_sleep_req`` stays high.
 Whenever ``rst_n`` is asserted with ``pwr_sleep_req`` low, power-up included,
 VDD_SW must be on before ``rst_n`` rises. The segment table and the reply merge's

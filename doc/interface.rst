@@ -35,6 +35,10 @@ Clocks and resets
        ``rclk`` edges.
 
 Both clocks must run while their reset is asserted, for at least eight cycles.
+``rclk`` may be stopped while ``reg_req`` and ``reg_ack`` are both low and
+``rrst_n`` is high. With ``pwr_sleep_req`` low, the router ready signals rise at
+the 14th ``clk`` edge after the ``rst_n`` pin rises, and ``ls_req_ready`` and
+the table-ready bit at the 260th.
 No port accepts a transfer while the logic behind it is in reset: every ready and
 acknowledge output is low from the edge at which the reset takes effect until the
 logic behind it can take a transfer. A transfer in the two cycles between the pin
@@ -242,14 +246,16 @@ ready:
        records, the ports starting on records two apart
      - 1.0 atomics a cycle
      - 4.0 atomics a cycle
-   * - Unit stride: each port adds to consecutive 8-byte words, the ports
-       starting one word apart
+   * - Unit stride: each port adds to consecutive 8-byte words, port ``p``
+       starting at offset ``p`` x 0x80008, each in its own 512 KiB region
      - 4.0 atomics a cycle
-     - 3.4 atomics a cycle
+     - 3.415 atomics a cycle
 
-Under the release 1.2 map two unit-stride streams meet on one bank whenever one
-has crossed a 64-byte boundary and the other has not (offsets 0x0000F8 and
-0x080100 both select bank 4).
+Each rate is taken over the 1,500 cycles that follow the first 100 of the
+pattern. Under the release 1.2 map two unit-stride streams meet on one bank
+whenever one has crossed a 64-byte boundary and the other has not (offsets
+0x0000F8 and 0x080100 both select bank 4). The streams drift apart as they
+stall, so the unit-stride rate depends on the window over which it is taken.
 
 Bank ports
 ----------
@@ -354,7 +360,8 @@ Successful requests leave ``rtr_out`` in acceptance order, and faults leave
    * - ``ls_rsp_valid``, ``ls_rsp_ready``
      - out, in
      - 1, 1
-     - Fault reply handshake.
+     - Fault reply handshake; ``valid`` is held with its fields until the reply
+       transfers.
    * - ``ls_rsp_tag``, ``ls_rsp_fault``
      - out
      - 11, 2
@@ -362,7 +369,8 @@ Successful requests leave ``rtr_out`` in acceptance order, and faults leave
    * - ``rtr_out_valid``, ``rtr_out_ready``
      - out, in
      - 1, 1
-     - Translated request handshake.
+     - Translated request handshake; ``valid`` is held with its fields until the
+       request transfers.
    * - ``rtr_out_tile``
      - out
      - 7
@@ -464,7 +472,7 @@ raises ``reg_ack`` when the access is done (with ``reg_rdata`` valid while
      - Name
      - Access
      - Description
-   * - 0x000 to 0x00C
+   * - 0x000, 0x004, 0x008, 0x00C
      - ``STAGE0`` to ``STAGE3``
      - read, write
      - Entry staging words; ``STAGE0`` holds entry bits 31:0 and ``STAGE3`` bits
@@ -485,8 +493,10 @@ raises ``reg_ack`` when the access is done (with ``reg_rdata`` valid while
      - read
      - 0x414D4F02.
 
-Bits that the table does not name read 0. Reads of other addresses return 0, and writes to them or to ``STATUS`` and ``ID``
-are acknowledged and ignored. ``reg_ack`` rises two ``rclk`` edges after
+Bits that the table does not name read 0. Every bit of ``reg_addr`` is decoded,
+so an address that is not a multiple of 4 is one of the other addresses. Reads
+of other addresses return 0, and writes to them or to ``STATUS`` and ``ID`` are
+acknowledged and ignored. ``reg_ack`` rises two ``rclk`` edges after
 ``reg_req`` is seen for the staging words, ``COMMAND`` reads and ``ID``. A
 ``COMMAND`` write is acknowledged only when the table access is done in the
 ``clk`` domain, and a ``STATUS`` read only when a snapshot taken in the ``clk``
@@ -500,7 +510,9 @@ Resets alone
 ``reg_ack`` and leaves the staging words, the last command and the segment table
 as they are. A table command already passed to the ``clk`` domain completes
 there, and the port takes no new access until that command's acknowledge has
-returned and fallen.
+returned and fallen. With no command in flight, the port first sees ``reg_req``
+at the sixth ``rclk`` edge after the ``rrst_n`` pin rises, so a read of a local
+register held through the release is acknowledged at the eighth.
 
 ``rst_n`` alone resets the ``clk`` domain. Requests in flight are dropped with no
 reply, translations in flight and the output FIFO are emptied, the segment table
@@ -541,12 +553,26 @@ switch VDD_SW off. Translation and the register port keep working throughout. If
 returns to normal operation and the ready signals rise again.
 
 Wake-up. The chip restores VDD_SW and then drops ``pwr_sleep_req``. The block runs
-the slice clocks with the clamps still set, holds the slices in reset for 8
-cycles, releases the clamps one cycle after the reset ends, drops
-``pwr_sleep_ack`` and raises the router ready signals. After ``rst_n`` the block
-sets the clamps, resets the slices with their clocks running and follows the same
-wake-up sequence, or stays asleep with ``pwr_sleep_ack`` high if
-``pwr_sleep_req`` is high.
+the slice clocks with the clamps still set and holds the slices in reset for 8
+cycles. One cycle after the reset ends it opens the clamps and drops
+``pwr_sleep_ack`` at one edge, and raises the router ready signals at the next.
+``pwr_sleep_ack`` falls at the 13th or 14th ``clk`` edge after the pin falls,
+and the block decides at that edge, from the request through its synchronizer,
+whether to stay asleep. A request raised again before the tenth ``clk`` edge
+after the fall is taken at the end of the wake-up, and the block stays asleep
+without opening the clamps, with ``pwr_sleep_ack`` still high. One raised later
+may instead end the wake-up: the clamps open, and the block drains and goes to
+sleep again as for a new request. For a request raised again during a wake-up,
+the chip may take ``pwr_sleep_ack`` as leave to switch VDD_SW off only while it
+is still high three ``clk`` cycles after the request rose.
+
+After ``rst_n`` the block sets the clamps, resets the slices with their clocks
+running and follows the same wake-up sequence, or stays asleep with
+``pwr_sleep_ack`` high if ``pwr_sleep_req`` is high. It decides at the 13th
+``clk`` edge after the ``rst_n`` pin rises. A request raised before the tenth
+edge keeps the block asleep, and a later one may open the clamps for a cycle or
+two before the block goes to sleep. ``pwr_sleep_ack`` is low until then, so the
+chip waits for it in either case.
 
 No router request is accepted while the clamps are set or any slice is in reset,
 and every bank output is 0 while the clamps are set.

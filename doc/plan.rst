@@ -104,6 +104,62 @@ The uncontended latency is therefore 10 cycles against the specification's 13.
 Misaligned and unsupported requests take the same path, skip the bank read and
 write, and are answered in order with their error status.
 
+Every slice port is synchronous to the slice clock, and ``rst_n`` is a
+synchronous reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``, ``rst_n``
+     - in
+     - 1, 1
+     - Slice clock from the top's clock gate, and the power control's slice reset.
+   * - ``req_valid``
+     - in
+     - 1
+     - The slice takes a request at every edge with ``req_valid`` high. The top
+       sends one only under a queue credit, and holds four credits after each
+       slice reset.
+   * - ``req_port``, ``req_seq``, ``req_word``
+     - in
+     - 2, 5, 16
+     - Port, sequence number and word address (offset bits 21:6).
+   * - ``req_byte``
+     - in
+     - 3
+     - Offset bits 2:0. The slice sets the misaligned status from them.
+   * - ``req_opcode``, ``req_tag``, ``req_operand_a``, ``req_operand_b``
+     - in
+     - 4, 11, 64, 64
+     - As at the router request port.
+   * - ``req_credit``
+     - out
+     - 1
+     - High for one cycle for each request that leaves the queue at issue.
+   * - ``rsp_valid``, ``rsp_port``, ``rsp_seq``, ``rsp_tag``, ``rsp_data``,
+       ``rsp_status``
+     - out
+     - 1, 2, 5, 11, 64, 2
+     - The reply buffer's head.
+   * - ``rsp_pop``
+     - in
+     - 1
+     - The head leaves at the edge that ends a cycle with ``rsp_pop`` high. The
+       top raises it in the cycle in which the merge takes the head.
+   * - ``bk_rd_en``, ``bk_rd_addr``, ``bk_rd_data``, ``bk_wr_en``,
+       ``bk_wr_addr``, ``bk_wr_data``
+     - out, out, in, out, out, out
+     - 1, 16, 64, 1, 16, 64
+     - The bank port of the interface specification, section Bank ports.
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 2, 2
+     - Scan shift enable and the slice's two chains.
+
 Forwarding
 ~~~~~~~~~~
 
@@ -169,8 +225,8 @@ credits or slots busy at one transfer a cycle.
      - One request a cycle into one slice with 4 queue entries
    * - Reply slot
      - Slot reserved at issue (edge 3), freed by the pop (edge 8), counted free by
-       the issue at edge 9. The limit is 7, which leaves room to register the pop
-       inside the slice.
+       the issue at edge 9. The buffer holds ``REPLY_DEPTH`` replies, so the
+       slice issues ``REPLY_DEPTH`` operations with no reply popped.
      - 6
      - One atomic a cycle to one word with ``REPLY_DEPTH`` = 8
    * - Merge
@@ -368,8 +424,8 @@ The top's power control runs on ``clk`` and takes ``pwr_sleep_req`` through a
      - The slice reset is held for 8 cycles.
    * - Wake, release
      - One cycle after the slice reset ends
-     - The clamps open, ``pwr_sleep_ack`` falls and the router ready signals
-       rise.
+     - The clamps open and ``pwr_sleep_ack`` falls at one edge, and the router
+       ready signals rise at the next.
 
 ``rst_n`` sets the clamp register and starts the sequence at the slice reset, with
 the slice clocks running. If ``pwr_sleep_req`` is then high, the clocks stop
