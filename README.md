@@ -374,7 +374,7 @@ Closed:
   in the rules that sign-off's windows met and that stock blocks break too, or
   the kit cells' own.
 - CI (`make ci`) passes on a clean checkout: 6 of 6 steps on a clean clone of
-  commit 6401741 with an empty HOME, in 672 s.
+  commit 48b19f7 with an empty HOME, in 677 s.
 - The specification, the design-review record, the protocol models and their
   findings, the RTL at full size, the testbench (twelve runs, all passing), the
   constraints of every mode, and both levels' flows from RTL to GDS.
