@@ -149,9 +149,11 @@ Resets
 
 Both resets are active low and may be asserted at any time, with no timing
 relation to their clock. The chip must hold a reset for at least eight cycles of
-its clock, with that clock running. Inside the block a reset takes effect at the
-third edge of its clock after the pin falls and is released four edges after the
-pin rises.
+its clock, with that clock running. Both must be asserted at power-up, because
+the register port's request flags are reset only by ``rrst_n`` and the ``clk``
+side's acknowledges are cleared through them. Inside the block a reset takes
+effect at the third edge of its clock after the pin falls and is released four
+edges after the pin rises.
 
 ``rst_n`` alone resets the ``clk`` domain. Requests in flight are dropped with no
 reply, the translation pipeline and its output FIFO are emptied, the segment
