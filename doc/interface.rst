@@ -251,10 +251,10 @@ ready:
      - 4.0 atomics a cycle
      - 3.415 atomics a cycle
 
-Each rate is taken over the 1,500 cycles that follow the first 100 of the
-pattern. Under the release 1.2 map two unit-stride streams meet on one bank
-whenever one has crossed a 64-byte boundary and the other has not (offsets
-0x0000F8 and 0x080100 both select bank 4). The streams drift apart as they
+Each rate counts the replies transferred in the 1,500 cycles that follow the
+first 100 of the pattern. Under the release 1.2 map two unit-stride streams
+meet on one bank whenever one has crossed a 64-byte boundary and the other has
+not (offsets 0x0000F8 and 0x080100 both select bank 4). The streams drift apart as they
 stall, so the unit-stride rate depends on the window over which it is taken.
 
 Bank ports
