@@ -126,8 +126,11 @@ $(CROSSTALK_BUILD)/glitch/nets.tsv: $(addsuffix results.tsv,$(CROSSTALK_FAST)) $
 # Trial sizes for the cures of a failed bound, on this layout's bound runs:
 # the room of each cell in its row, the drive resistance of each cell at FF,
 # sizes on the late paths of func and then slices_off at SS on the bound's
-# extraction up to CROSSTALK_SIZE_TARGET ps, and driver sizes for the glitch
-# nets. They help to choose and judge nothing: make crosstalk judges.
+# extraction up to CROSSTALK_SIZE_TARGET ps, driver sizes for the glitch
+# nets, and hold buffers swapped in at FF with the coupling grounded up to
+# CROSSTALK_HOLD_MARGIN ps, written as a table for the top's crosstalk stage
+# (sizes/crosstalk_cells.tsv). They help to choose and judge nothing: make
+# crosstalk judges.
 CROSSTALK_ROOM_DB ?= build/top/routed.odb
 CROSSTALK_SIZE_TARGET ?= 10
 CROSSTALK_SIZES = $(CROSSTALK_BUILD)/sizes
@@ -141,9 +144,22 @@ $(FLAT_ENVIRONMENT) TOP_SPEF=$(CROSSTALK_BUILD)/$(1)-slow-bound/top.spef SLICE_S
   || { tail -20 $(CROSSTALK_SIZES)/$(1)/session.log; exit 1; }
 endef
 
+# $(call crosstalk_hold_swaps,MODE,START)
+define crosstalk_hold_swaps
+$(FLAT_ENVIRONMENT) TOP_SPEF=$(CROSSTALK_BUILD)/fast-bound/top.spef SLICE_SPEF=$(CROSSTALK_BUILD)/fast-bound/slice.spef \
+  TIMING_MODE=$(1) TIMING_CORNER=fast TIMING_SDC=$(TARGETS_SDC_DIR)/$(1).sdc TIMING_OUT=$(CROSSTALK_SIZES)/hold_$(1)/ \
+  TIMING_LIBS='$(call corner_libs,FF)' SIZE_HOLD_MARGIN=$(CROSSTALK_HOLD_MARGIN) SIZE_ROOM=$(CROSSTALK_SIZES) \
+  SIZE_START=$(CROSSTALK_SIZES)/slices_off/sizes.txt SIZE_GLITCH=$(CROSSTALK_SIZES)/glitch/sizes.tsv SIZE_HOLD_START=$(2) \
+  $(TARGETS_STA) flow/crosstalk/sizing/hold_swaps.tcl > $(CROSSTALK_SIZES)/hold_$(1)/session.log 2>&1 \
+  || { tail -20 $(CROSSTALK_SIZES)/hold_$(1)/session.log; exit 1; }
+endef
+
+# hold margin in ps of the swaps at FF with the coupling grounded
+CROSSTALK_HOLD_MARGIN ?= 5
+
 .PHONY: crosstalk-sizes
 crosstalk-sizes:
-	mkdir -p $(CROSSTALK_SIZES)/func $(CROSSTALK_SIZES)/slices_off
+	mkdir -p $(CROSSTALK_SIZES)/func $(CROSSTALK_SIZES)/slices_off $(addprefix $(CROSSTALK_SIZES)/hold_,$(TIMING_MODES))
 	ROOM_DB=$(CROSSTALK_ROOM_DB) ROOM_OUT=$(CROSSTALK_SIZES) $(TARGETS_STA) flow/crosstalk/sizing/room.tcl \
 	  > $(CROSSTALK_SIZES)/room.log 2>&1 || { tail -20 $(CROSSTALK_SIZES)/room.log; exit 1; }
 	TIMING_LIBS='$(call corner_libs,FF)' DRIVE_OUT=$(CROSSTALK_SIZES)/drive_FF.txt $(TARGETS_STA) \
@@ -154,3 +170,10 @@ crosstalk-sizes:
 	python3 flow/crosstalk/sizing/glitch_sizes.py --build $(CROSSTALK_BUILD) --modes '$(TIMING_MODES)' \
 	  --top-spef $(FINAL_TOP_FAST_SPEF) --slice-spef $(FINAL_SLICE_FAST_SPEF) --drive $(CROSSTALK_SIZES)/drive_FF.txt \
 	  --room $(CROSSTALK_SIZES) --out $(CROSSTALK_SIZES)/glitch
+	$(call crosstalk_hold_swaps,func,)
+	$(call crosstalk_hold_swaps,slices_off,$(CROSSTALK_SIZES)/hold_func/swaps.txt)
+	$(call crosstalk_hold_swaps,shift,$(CROSSTALK_SIZES)/hold_slices_off/swaps.txt)
+	tail -n 1 $(addsuffix /hold_swaps.log,$(addprefix $(CROSSTALK_SIZES)/hold_,$(TIMING_MODES)))
+	python3 flow/crosstalk/sizing/eco_table.py --sizes $(CROSSTALK_SIZES)/slices_off/sizes.txt \
+	  --glitch $(CROSSTALK_SIZES)/glitch/sizes.tsv --swaps $(CROSSTALK_SIZES)/hold_shift/swaps.txt \
+	  --out $(CROSSTALK_SIZES)/crosstalk_cells.tsv

@@ -8,6 +8,7 @@
 # is frozen. Hold is not judged here: the sizes are timed at FF with the
 # coupling grounded afterwards.
 source [file join [file dirname [info script]] .. .. targets load_flat.tcl]
+source [file join [file dirname [info script]] tables.tcl]
 
 set target $::env(SIZE_TARGET)
 set kinds {
@@ -26,14 +27,7 @@ foreach line [split [read $table] "\n"] {
   }
 }
 close $table
-array set width {}
-set table [open $::env(SIZE_ROOM)/widths.txt]
-foreach line [split [read $table] "\n"] {
-  if {[llength $line] == 2} {
-    set width([lindex $line 0]) [lindex $line 1]
-  }
-}
-close $table
+array set width [read_widths $::env(SIZE_ROOM)]
 
 proc next_size {master} {
   global kinds
@@ -66,14 +60,10 @@ proc path_slack {endpoint} {
 # sizes already chosen, from an earlier mode
 set chosen [dict create]
 if {[info exists ::env(SIZE_START)] && $::env(SIZE_START) ne ""} {
-  set table [open $::env(SIZE_START)]
-  foreach line [split [read $table] "\n"] {
-    if {[string trim $line] eq "" || [string index $line 0] eq "#"} continue
-    lassign [split $line "\t"] name - master why
-    replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+  foreach row [apply_sizes $::env(SIZE_START)] {
+    lassign $row name - master why
     dict set chosen $name [list $master $why]
   }
-  close $table
 }
 
 set log [open $::env(TIMING_OUT)/size_paths.log w]
