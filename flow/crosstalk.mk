@@ -127,9 +127,9 @@ $(CROSSTALK_BUILD)/glitch/nets.tsv: $(addsuffix results.tsv,$(CROSSTALK_FAST)) $
 # the room of each cell in its row, the drive resistance of each cell at FF,
 # sizes on the late paths of func and then slices_off at SS on the bound's
 # extraction up to CROSSTALK_SIZE_TARGET ps, driver sizes for the glitch
-# nets, and hold buffers swapped in at FF with the coupling grounded up to
-# CROSSTALK_HOLD_MARGIN ps, written as a table for the top's crosstalk stage
-# (sizes/crosstalk_cells.tsv). They help to choose and judge nothing: make
+# nets, and hold cures at FF with the coupling grounded up to
+# CROSSTALK_HOLD_MARGIN ps, written as the two tables of the top's crosstalk
+# stage (sizes/crosstalk_cells.tsv, sizes/crosstalk_delays.tsv). They help to choose and judge nothing: make
 # crosstalk judges.
 CROSSTALK_ROOM_DB ?= build/top/routed.odb
 CROSSTALK_SIZE_TARGET ?= 10
@@ -154,7 +154,7 @@ $(FLAT_ENVIRONMENT) TOP_SPEF=$(CROSSTALK_BUILD)/fast-bound/top.spef SLICE_SPEF=$
   || { tail -20 $(CROSSTALK_SIZES)/hold_$(1)/session.log; exit 1; }
 endef
 
-# hold margin in ps of the swaps at FF with the coupling grounded
+# hold margin in ps of the cures at FF with the coupling grounded
 CROSSTALK_HOLD_MARGIN ?= 5
 
 .PHONY: crosstalk-sizes
@@ -171,9 +171,10 @@ crosstalk-sizes:
 	  --top-spef $(FINAL_TOP_FAST_SPEF) --slice-spef $(FINAL_SLICE_FAST_SPEF) --drive $(CROSSTALK_SIZES)/drive_FF.txt \
 	  --room $(CROSSTALK_SIZES) --out $(CROSSTALK_SIZES)/glitch
 	$(call crosstalk_hold_swaps,func,)
-	$(call crosstalk_hold_swaps,slices_off,$(CROSSTALK_SIZES)/hold_func/swaps.txt)
-	$(call crosstalk_hold_swaps,shift,$(CROSSTALK_SIZES)/hold_slices_off/swaps.txt)
+	$(call crosstalk_hold_swaps,slices_off,$(CROSSTALK_SIZES)/hold_func)
+	$(call crosstalk_hold_swaps,shift,$(CROSSTALK_SIZES)/hold_slices_off)
 	tail -n 1 $(addsuffix /hold_swaps.log,$(addprefix $(CROSSTALK_SIZES)/hold_,$(TIMING_MODES)))
 	python3 flow/crosstalk/sizing/eco_table.py --sizes $(CROSSTALK_SIZES)/slices_off/sizes.txt \
 	  --glitch $(CROSSTALK_SIZES)/glitch/sizes.tsv --swaps $(CROSSTALK_SIZES)/hold_shift/swaps.txt \
-	  --out $(CROSSTALK_SIZES)/crosstalk_cells.tsv
+	  --delays $(CROSSTALK_SIZES)/hold_shift/delays.txt --out $(CROSSTALK_SIZES)/crosstalk_cells.tsv \
+	  --delays-out $(CROSSTALK_SIZES)/crosstalk_delays.tsv

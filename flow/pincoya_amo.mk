@@ -70,7 +70,7 @@ cp $(TOP_BUILD)/$(1).odb $(TOP_RESULTS)/$(2).odb
 cp $(TOP_BUILD)/$(1).sdc $(TOP_RESULTS)/$(2).sdc
 endef
 
-.PHONY: synth-top floorplan-top place-top groute-top cts-top route-top final-top gds-top
+.PHONY: synth-top floorplan-top place-top groute-top cts-top route-top crosstalk-top final-top gds-top
 .PHONY: early-top picture-top signoff-top
 
 synth-top: $(TOP_BUILD)/synth/synth.v
@@ -79,6 +79,7 @@ place-top: $(TOP_BUILD)/placed.def
 groute-top: $(TOP_BUILD)/groute_summary.txt
 cts-top: $(TOP_BUILD)/cts.odb
 route-top: $(TOP_BUILD)/routed.odb
+crosstalk-top: $(TOP_BUILD)/crosstalk.odb
 final-top: $(TOP_BUILD)/final.def
 gds-top: $(TOP_BUILD)/final.gds
 picture-top: runs/pincoya_amo_placed.png runs/pincoya_amo_final.png runs/pincoya_amo_spine_congestion.png
@@ -161,12 +162,41 @@ $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/route.inputs
 	cat $(TOP_BUILD)/grt_summary.txt
 	grep -E 'GRT-0096|GRT-0101|Total Overflow|DRT-0199|Number of violations' $(TOP_BUILD)/route.log | tail -6
 
+# crosstalk stage: the cells of its first table get new masters where they
+# stand, the buffers of its second get a delay cell ahead of their input, and
+# their nets are routed again (flow/pincoya_amo/crosstalk_stage.tcl)
+TOP_CROSSTALK_CELLS = $(TOP_FLOW)/crosstalk_cells.tsv
+TOP_CROSSTALK_DELAYS = $(TOP_FLOW)/crosstalk_delays.tsv
+TOP_CROSSTALK_HOOKS = $(TOP_FLOW)/crosstalk_stage.tcl $(TOP_CROSSTALK_CELLS) $(TOP_CROSSTALK_DELAYS) flow/eco/resize.tcl \
+  $(TOP_FLOW)/config.mk
+
+$(TOP_BUILD)/crosstalk.inputs: $(TOP_BUILD)/routed.odb FORCE
+	$(call stamp,$@,$< $(TOP_CROSSTALK_HOOKS) tools/tools.mk tools/top_flow.mk,)
+
+$(TOP_BUILD)/crosstalk.odb: $(TOP_BUILD)/crosstalk.inputs
+	$(call restore_top_stage,routed,5_route)
+	rm -rf $(TOP_BUILD)/crosstalk
+	mkdir -p $(TOP_BUILD)/crosstalk
+	$(TOP_ORFS) CROSSTALK_STAGE_OUT=$(abspath $(TOP_BUILD)/crosstalk) CROSSTALK_STAGE_CELLS=$(abspath $(TOP_CROSSTALK_CELLS)) \
+	  CROSSTALK_STAGE_DELAYS=$(abspath $(TOP_CROSSTALK_DELAYS)) \
+	  run RUN_SCRIPT=$(CURDIR)/$(TOP_FLOW)/crosstalk_stage.tcl RUN_LOG_NAME_STEM=5_4_crosstalk \
+	  > $(TOP_BUILD)/crosstalk.log 2>&1 || { tail -40 $(TOP_BUILD)/crosstalk.log; exit 1; }
+	grep -E 'FLW-0947|DRT-0199|Number of violations' $(TOP_BUILD)/crosstalk.log | tail -3
+	grep 'Number of violations' $(TOP_BUILD)/crosstalk.log | tail -1 | grep -q '= 0\.'
+	cp $(TOP_RESULTS)/5_route_crosstalk.odb $@
+	cp $(TOP_BUILD)/routed.sdc $(TOP_BUILD)/crosstalk.sdc
+
+# TOP_CROSSTALK_STAGE = 0 finishes the routed database without the stage, the
+# layout on which the stage's table is made (make crosstalk-sizes).
+TOP_CROSSTALK_STAGE ?= 1
+TOP_FINAL_START = $(if $(filter 1,$(TOP_CROSSTALK_STAGE)),crosstalk,routed)
+
 # final database, extraction and reports
-$(TOP_BUILD)/final.inputs: $(TOP_BUILD)/routed.odb FORCE
+$(TOP_BUILD)/final.inputs: $(TOP_BUILD)/$(TOP_FINAL_START).odb FORCE
 	$(call stamp,$@,$< $(TOP_FINAL_HOOKS) tools/tools.mk tools/top_flow.mk,)
 
 $(TOP_BUILD)/final.def: $(TOP_BUILD)/final.inputs
-	$(call restore_top_stage,routed,5_route)
+	$(call restore_top_stage,$(TOP_FINAL_START),5_route)
 	$(TOP_ORFS) do-finish > $(TOP_BUILD)/final.log 2>&1 || { tail -40 $(TOP_BUILD)/final.log; exit 1; }
 	cp $(TOP_REPORTS)/final_*.txt $(TOP_BUILD)/
 	$(call save_top_stage,6_final,final)
