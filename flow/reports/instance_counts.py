@@ -23,6 +23,7 @@ RULES = [
     ("repair buffers and inverters", "scan enable tree", r"^(BUF|HB)", r"^scan_en_buffer_"),
     ("repair buffers and inverters", "port buffers of the ECO", r"^(BUF|HB)", r"^eco_port_buffer_"),
     ("hold buffers", "hold repair of the ECO", r"^(BUF|HB)", r"^eco_hold_"),
+    ("hold buffers", "delay cells of the crosstalk stage", r"^HB", r"^crosstalk_hold_"),
     ("logic", "gates of the ECO", None, r"^eco_(bank|id)_"),
     ("logic", "gates remapped by the repair", None, r"^remap\d+$"),
     ("logic", "flip-flops", r"^(SDF|DFF|ASYNC_DFF)", None),
