@@ -9,7 +9,7 @@ on VDD_SW, which the chip switches off while the tile carries no remote traffic.
 VSS is common. Signals connect at pins on the four edges on M4 to M6, and the
 supplies at a bump array on M9. The chip routes no signal over the block.
 
-These notes describe the layout of release 2.0 that commit ed62a96 builds.
+These notes describe the layout of release 2.0 that commit 7685c53 builds.
 Figures marked sign-off come from whole runs of the ``signoff`` command on that
 layout, in the configurations ``pincoya_amo_1200mhz`` (833 ps) and
 ``pincoya_amo`` (941 ps), recorded in ``runs/signoff.csv`` (run record Release
@@ -97,10 +97,10 @@ The chip must guarantee the following outside the block.
 - ``scan_en`` and ``test_mode`` are 0 in functional operation.
 
 Sign-off met all budgets in the three modes at both grades. Its worst setup
-slack at SS, +28.5 ps at 1.2 GHz and +83.5 ps at the base grade, is on the
+slack at SS, +27.4 ps at 1.2 GHz and +82.4 ps at the base grade, is on the
 path from ``ls_rsp_ready`` to the fault buffer's stored entries. The worst router
-input has +52.3 ps at 1.2 GHz and +117.3 ps at the base grade in flat timing,
-and the worst router output +47.5 ps and +112.5 ps.
+input has +50.1 ps at 1.2 GHz and +115.1 ps at the base grade in flat timing,
+and the worst router output +41.6 ps and +106.6 ps.
 
 Bank map
 --------
@@ -129,12 +129,12 @@ chip needs no phase relation between them.
 Clock   Corner  Latest sink (ps)   Skew (ps)    Mean at port registers (ps)
                 flat               flat         sign-off
 ======  ======  =================  ===========  =============================
-clk     SS      418.0              35.1         407.6
-clk     TT      313.4              28.3         307.5
-clk     FF      254.4              24.2         251.5
-rclk    SS      92.8               2.1          92.1
-rclk    TT      67.0               1.9          66.4
-rclk    FF      53.5               2.1          52.7
+clk     SS      426.1              36.4         407.6
+clk     TT      320.7              29.2         307.5
+clk     FF      261.2              24.9         251.5
+rclk    SS      93.3               2.4          92.1
+rclk    TT      67.9               2.6          66.4
+rclk    FF      54.4               3.0          52.7
 ======  ======  =================  ===========  =============================
 
 The insertion delay is limited to 595 ps at every corner, to match the
@@ -268,7 +268,7 @@ supply, the isolation signals ``clamp_pass[k]`` (RTL nets that the flat final
 netlist no longer has), and whether the netlist's clamps are the cells that
 the strategies describe. Sign-off does not read the UPF.
 
-On the layout of commit ed62a96 the isolation check passed 37 of 37 items on
+On the layout of commit 7685c53 the isolation check passed 37 of 37 items on
 the routed top. The four-state power cut, which drives all slice flip-flops
 unknown and checks the block's outputs and its replies after the wake-up, passed
 38 of 38 on the RTL and the routed netlists, with each slice's 3,994
@@ -304,21 +304,21 @@ along each strap of the bump's net under it, which makes 25 feed points on VDD,
 200 on VDD_SW and 300 on VSS.
 
 Sign-off's power check ran the workload test (``test=workload``, seed 1) in the
-mode func at TT, where the supplies are 0.70 V, and reported 71.83 mW at 1.2
+mode func at TT, where the supplies are 0.70 V, and reported 71.82 mW at 1.2
 GHz. It counts each slice at 5.440 mW, the power of the slice's own sign-off run
 at that grade (recorded in ``runs/signoff.csv``), and the SRAM at 6.23 mW, which
 is its Liberty power on the workload (3.40 mW) plus the specification's 2.5 mW
 scaled to 1.2 GHz (2.83 mW). The eight slices are the whole load of VDD_SW. VDD
-carries the top's cells (22.08 mW) and the SRAM, and VSS returns all of it. Each
+carries the top's cells (22.06 mW) and the SRAM, and VSS returns all of it. Each
 current below is that power divided by 0.70 V. At the base grade the block
-draws 64.66 mW.
+draws 64.64 mW.
 
 ======  ==========  ============  =====  ================  ===============
 Rail    Power (mW)  Current (mA)  Bumps  Mean a bump (mA)  Static drop
 ======  ==========  ============  =====  ================  ===============
-VDD     28.31       40.4          5      8.09              1.81% (12.65 mV)
+VDD     28.29       40.4          5      8.08              1.81% (12.65 mV)
 VDD_SW  43.52       62.2          20     3.11              1.22% (8.51 mV)
-VSS     71.83       102.6         20     5.13              1.27% (8.88 mV)
+VSS     71.82       102.6         20     5.13              1.27% (8.88 mV)
 ======  ==========  ============  =====  ================  ===============
 
 The drops are sign-off's at 1.2 GHz, against the top's share of 2.0% at this
@@ -354,7 +354,7 @@ Chain                  Clock     Domain           Flip-flops  Contents
 =====================  ========  ===============  ==========  ====================================
 
 No chain crosses a clock or power domain. The counts come from the scan checks
-of ``make checks`` on the layout of commit ed62a96 (1,997 flip-flops in each
+of ``make checks`` on the layout of commit 7685c53 (1,997 flip-flops in each
 slice chain; 8,852 in three chains, split as the top-level floorplan, section
 Scan chains, gives). The
 four flip-flops with an asynchronous clear, the first two stages of each reset
@@ -362,11 +362,11 @@ synchronizer, stay out of the chains.
 
 Both clocks shift at 100 MHz with ``scan_en`` and ``test_mode`` high. All ports
 have the tester's 3.0 ns in that mode, and the sign-off shift setup slack at SS is
-+171.0 ps with the 1.2 GHz constraints and +279.0 ps with the base grade's, on the
++170.6 ps with the 1.2 GHz constraints and +278.6 ps with the base grade's, on the
 path from ``rst_n`` into its synchronizer. Because
 ``test_mode`` opens the clamps whatever their register holds, VDD_SW must be on
 for scan. The scan check flushed all 19 chains in simulation on the routed
-netlists of commit ed62a96. Capture with ``test_mode`` high has
+netlists of commit 7685c53. Capture with ``test_mode`` high has
 no timing mode of its own.
 
 Spare cells
@@ -513,20 +513,20 @@ it.
 Sign-off times the layout on its extraction without coupling. Both flows design
 against crosstalk (twice the spacing on reset, scan-enable and clock-gate-enable
 nets, the clock tree and long nets on late paths, a 100 ps slew limit, and hold
-repair against the fast corner's wires at half capacitance), but the project's
-own bound (``make crosstalk``; run record Release 2.0) fails on this layout at
-833 ps. With the coupling at twice its value (three times beside much sharper
-neighbours) the flat setup slack at SS is -11.2 ps in func and -10.7 ps in
-slices_off, on the crossbar from the router ingress registers to the dispatch
-registers. With no coupling the hold slack at FF is -3.5 ps, on the bank read
-data into the slices' capture registers (``bk4_rd_data[19]`` into ``u_slice4``).
-One screened net has a coupling bump over 25% of VDD: ``net22268`` (26.6%), a
-scan-enable net, which is static in functional operation. A chip-level noise
-analysis should include the router ports at the west edge, the bank read data
-and the spine's wires, which cross the slices on M7 only, side by side.
+repair against the fast corner's wires at half capacitance), and a stage on the
+routed top cures what the project's own bound still finds there (design plan,
+Release 2.0, section Crosstalk stage). The bound (``make crosstalk``; run record
+Release 2.0) passes on this layout at 833 ps. With the coupling at twice its
+value (three times beside much sharper neighbours) the flat setup slack at SS
+is +7.1 ps in func and +4.3 ps in slices_off. With no coupling the hold slack
+at FF is +4.1 ps, on the bank read data into the slices' capture registers. No
+screened net has a coupling bump over 25% of VDD; the worst, ``net11099``, a
+reset net, reaches 24.5%. The bound's setup margin is thin, so a chip-level
+noise analysis should include the router ports at the west edge, the bank read
+data and the spine's wires, which cross the slices on M7 only, side by side.
 
 Sign-off runs the DRC deck on 141 of the die's 703 windows of 10 um, drawn with
-its default seed. On this layout it found no violation, and 55,922 markers in 13
+its default seed. On this layout it found no violation, and 55,912 markers in 13
 rules that stock blocks break too were not judged. A second draw (seed 2) found
 none either and met 14 such rules. The flow's KLayout deck ran over the whole
 die in 190 tiles of 20 um (``make top-drc-full``, run record Release 2.0):

@@ -952,7 +952,9 @@ Release 1.2 as an ECO
 Release 1.2 was built as an ECO on the routed top of release 1.1, and release
 2.0 folds its RTL and testbench changes into the sources (section Release 2.0).
 This section keeps the ECO as it was signed off at commit ba41fee, which
-rebuilds it.
+rebuilds it. Its patches (``eco/``), stage scripts (``flow/eco/``) and sign-off
+configuration (``signoff/pincoya_amo_eco.toml``) stay in the tree outside the
+build and CI, and run at that commit.
 
 With bank ``k`` serving offset bits 5:3 = ``k``, four ports that update one
 8-byte field of consecutive 64-byte records all select one slice, and the block
@@ -1139,6 +1141,25 @@ register would need a clock leaf, a place in a scan chain and isolation, which
 a metal-only change cannot give it. A change that needs new state is therefore
 not metal-only. The instance count classes the spares apart, and sign-off
 counts them in area and power.
+
+Crosstalk stage
+^^^^^^^^^^^^^^^
+
+What the crosstalk bound still finds on the routed top is cured by a stage
+between routing and the finish (``flow/pincoya_amo/crosstalk_stage.tcl``):
+
+- Drivers on the bound's late paths one size up, and the glitch nets' drivers
+  up to the size that brings the bump under the limit, each growing to the
+  right into fill only.
+- Where hold at FF with no coupling is under 5 ps, the top's buffer ahead of
+  the slice pin: a BUFx2 becomes the HB2xp67 of its width, and a larger buffer,
+  which drives a long wire to the slice, gets an RVT HB1xp67 ahead of its input
+  in the nearest run of fill. The hold buffer of a larger buffer's width cost
+  over 200 ps at SS on those wires with the coupling doubled.
+
+No other cell moves, and only the nets on the changed pins are routed again.
+The cells stand in two tables that ``make crosstalk-sizes`` writes from the
+bound's runs on the layout before the stage (``TOP_CROSSTALK_STAGE = 0``).
 
 Targets of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -485,7 +485,7 @@ data into the slices' capture registers (``bk4_rd_data[19]`` into
 ``u_slice4/captured_old[19]``, whose nominal hold is +4.9 ps or more), which
 the pending list gains as a row of its own. One screened net stays over 25%,
 a scan-enable net driven by a BUFx3 on 6.4 fF. These stay open with the
-release's other crosstalk items; no cure was tried on this layout.
+release's other crosstalk items until the crosstalk stage (next section).
 
 Whole-die DRC of the rebuilt top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -522,3 +522,111 @@ test can tell the two writes apart. Coming out of ``rst_n`` alone before
 integration notes require both resets at power-up, and the reset-from-unknown
 check asserts both. At 833 ps the ``rclk`` period is 6.002 ``clk`` cycles, so
 the phase between the clocks barely moves over the phase's 90 trials.
+
+Crosstalk stage
+---------------
+
+The rebuilt top of commit ed62a96 left the bound worse than the layouts of
+commit 47b1df2, whose figures the release had listed: setup at 2x -11.2 ps in
+func and -10.7 ps in slices_off (was -0.2 ps), hold at FF with no coupling
+-3.5 ps (was +1.5 ps), and one screened net at 26.6%. The hold side failed on
+50 endpoints (-74.1 ps in all), every one the bank read data from a port,
+through one top buffer and the slice's own input buffer, into a
+``captured_old`` register. A stage on the routed top, between routing and the
+finish (``flow/pincoya_amo/crosstalk_stage.tcl``, design plan, Release 2.0),
+now cures what the bound finds, with cells taken from two tables that ``make
+crosstalk-sizes`` writes from the bound's runs on the layout before the stage.
+
+Trial sizes on that layout (``make crosstalk-sizes``, commit 0795b20):
+18 drivers one size up brought every late path of func and slices_off to
++10 ps or more on the bound's extraction, the glitch net's BUFx3 driver went
+to BUFx5 (23.9% estimated), and 141 buffers ahead of the slice pins on paths
+under 5 ps of hold were swapped for the hold buffer of their width (117 BUFx2
+to HB2xp67, 23 BUFx3 to HB3xp67, one L BUFx2), for a worst hold of +5.1 ps at
+FF with no coupling.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage run (sign-off's extraction from ``--only slack,electrical``)
+     - Setup at 2x, func / slices_off
+     - Hold at 0x
+     - Nets over 25% of VDD
+   * - Before the stage (commit ed62a96)
+     - -11.2 / -10.7 ps
+     - -3.5 ps
+     - 1 (26.6%)
+   * - 1: 19 sizes and 141 swaps
+     - -34.8 / -37.2 ps
+     - +4.1 ps
+     - 0 (24.5%)
+   * - 2: 19 sizes, 118 swaps, 23 delay cells (commit 7685c53)
+     - +7.1 / +4.3 ps
+     - +4.1 ps
+     - 0 (24.5%)
+
+Run 1 failed on 19 bank read-data paths, each through an HB3xp67: the BUFx3
+that it replaced drives a long wire to the slice, and the hold buffer took
+248.5 ps there at SS with the coupling doubled (``bk6_rd_data[48]`` into
+``u_slice6``). On run 1's layout, with those 23 cells set back by the timer
+alone: HB2xp67 in their place left setup at -15.0 ps; BUFx2 kept setup at
++168 ps or more on those paths but left hold at -2.4 ps; the BUFx3 left hold
+at -4.2 ps; an RVT HB1xp67 ahead of each BUFx3, on the short net from the port,
+gave hold of +8.6 ps or more and setup of +168.3 ps or more. The hold cures of
+``make crosstalk-sizes`` were changed to match: a BUFx2 becomes HB2xp67, and a
+larger buffer gets an HB1xp67 ahead of its input, placed in the nearest run
+of fill. Run 2 is the stage of the release: 137 cells get a new master where
+they stand (19 sizes and 118 swaps), 23 delay cells are added, and 318 nets
+are routed again, with no violation after detailed routing. The stage takes a
+few seconds.
+
+The whole sign-off runs with ``--record`` on the layouts of commit 7685c53
+(slice unchanged):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Layouts of commit ed62a96
+     - Layouts of commit 7685c53
+   * - ``pincoya_amo_1200mhz``: verdict, setup / hold
+     - OPEN (cell area pending), +28.5 / +8.5 ps
+     - OPEN (cell area pending), +27.4 / +8.5 ps
+   * - ``pincoya_amo``: verdict, setup
+     - OPEN (cell area pending), +83.5 ps
+     - OPEN (cell area pending), +82.4 ps
+   * - Block power on the workload, 1.2 GHz / base
+     - 71.83 / 64.66 mW
+     - 71.82 / 64.64 mW
+   * - Top cell area
+     - 7,220.3 um2
+     - 7,222.0 um2
+   * - Functional instances of the block
+     - 138,777
+     - 138,800
+   * - Flat setup at 1.2 GHz / base, flat hold
+     - +31.6 / +86.6, +4.9 ps
+     - +31.5 / +86.5, +4.9 ps
+   * - IR drop of the top at 1.2 GHz, VDD / VDD_SW
+     - 1.808% / 1.216%
+     - 1.807% / 1.216%
+   * - Crosstalk bound, setup at 2x, func / slices_off
+     - -11.2 / -10.7 ps
+     - +7.1 / +4.3 ps
+   * - Crosstalk bound, hold at 0x
+     - -3.5 ps
+     - +4.1 ps
+   * - Screened nets over 25% of VDD
+     - 1 (``net22268``, 26.6%)
+     - none (worst ``net11099``, 24.5%)
+
+The flat clock figures of ``make checks`` now read the sign-off extraction:
+``clk`` insertion 426.1 ps and skew 36.4 ps at SS. The flow's own extraction
+gives 418.0 ps and 35.1 ps on the layouts before and after the stage alike,
+so the difference lies in the extraction, not in the stage, which touches no
+clock net. ``make checks`` passed every step but the instance count (138,800
+against 125,000): flat timing 96 of 96 and targets 33 of 33 at each grade, the
+floorplan check, isolation 37 of 37, scan shift 19 of 19, reset from unknown
+12 of 12, the power cut 38 of 38 and the spare cells. ``make crosstalk``
+passed 7 of 7: the setup bound's +7.1 ps stays under the +25 ps margin that
+the summary reports beside it.

@@ -12,7 +12,7 @@ amo_slice_first_route,amo_slice,route,32.0,0,10.4,0,0,2210,c5fdd7b,extracted; 68
 pincoya_amo_first_route_a,pincoya_amo,grt,2.0,0,,16,,5549,baa6cb7,placed floorplan before scan; M6 over at the M5 strap columns under the M8 straps
 pincoya_amo_first_route,pincoya_amo,place,2.4,0,,,,6256,684df65,ideal clocks; 8852 scan flip-flops in three chains; clamps held at the slice pins
 pincoya_amo_first_route,pincoya_amo,grt,36.3,0,,1,,6256,684df65,global route of the placed top; one M6 track over; worst spine bin 96%
-pincoya_amo_first_route,pincoya_amo,cts,13.2,0,12.0,,,7178,684df65,hold margin 12 ps; 800 port buffers added after the repair, mostly bank outputs behind the held clamps
+pincoya_amo_first_route,pincoya_amo,cts,13.2,0,12.0,,,7178,684df65,"hold margin 12 ps; 800 port buffers added after the repair, mostly bank outputs behind the held clamps"
 pincoya_amo_first_route,pincoya_amo,grt,19.7,0,12.0,5,,7550,684df65,after the tree; 5 edges over the adjusted capacity with free tracks
 pincoya_amo_first_route,pincoya_amo,route,32.2,0,9.8,0,0,7550,684df65,extracted; insertion 444 ps and spread 94 ps derated at SS; SLVT 5.7%
 amo_slice_shared_scan,amo_slice,route,32.9,0,8.6,0,0,2150,4931c62,shared scan scripts; 33 of 3992 scan inputs moved; SIGNOFF PASS at +39.6 ps setup and +8.7 ps hold
@@ -86,3 +86,9 @@ register_port_repair_record,pincoya_amo,signoff,83.5,0,8.5,0,0,7220,ed62a96,whol
 register_port_repair_crosstalk,pincoya_amo_1200mhz,crosstalk,-11.2,,-3.5,,,7220,ed62a96,make crosstalk at 1200mhz: bound -11.2/-10.7 ps; hold at 0x -3.5/-3.6 ps; 1 glitch net over 25% (net22268 26.6%)
 register_port_repair_drc_full,pincoya_amo_1200mhz,drc,,,,,0,7220,ed62a96,make top-drc-full (eight jobs and a second worker of six) and the judge's summary with the known rules of sign-off's default draw and of a drc run with --seed 2: 24190 markers in 13 of 14 known stock rules and 276 inside kit cells; no rule beyond a stock block's
 register_port_repair_drc_seed2,pincoya_amo_1200mhz,drc,,,,,0,7220,ed62a96,signoff run --only drc --seed 2: pass; 56275 markers in 14 stock rules (GATE.S.1 among them) not judged
+crosstalk_stage_sizes,pincoya_amo_1200mhz,crosstalk,-11.2,,-3.5,,,7220,0795b20,make crosstalk-sizes on the layout before the stage: 18 late-path sizes to +10 ps at 2x; glitch driver BUFx3 to BUFx5; 141 hold swaps to the hold buffer of the same width (worst hold at 0x +5.1 ps)
+crosstalk_stage_run1,pincoya_amo_1200mhz,crosstalk,-34.8,,4.1,,0,,0795b20,stage with 19 sizes and 141 swaps on sign-off's slack extraction: bound -34.8/-37.2 ps on 19 bank read-data paths through HB3xp67 (248.5 ps at SS on their wires); hold at 0x +4.1 ps; no glitch net over 25% (24.5%)
+crosstalk_stage_run2,pincoya_amo_1200mhz,crosstalk,7.1,,4.1,,0,7222,7685c53,stage with 19 sizes and 118 swaps and 23 HB1xp67 ahead of the larger read-data buffers; 318 nets routed again: bound +7.1/+4.3 ps; hold at 0x +4.1/+4.8 ps; no glitch net over 25% (24.5%)
+crosstalk_stage_record,pincoya_amo_1200mhz,signoff,27.4,0,8.5,0,0,7222,7685c53,whole run with --record: SIGNOFF OPEN on goals (cell area 7221.96 um2 pending); 71.82 mW; flat +31.5/+4.9 ps; 138800 functional instances
+crosstalk_stage_record,pincoya_amo,signoff,82.4,0,8.5,0,0,7222,7685c53,whole run with --record at 941 ps: SIGNOFF OPEN on goals (cell area 7221.96 um2 pending); 64.64 mW; flat +86.5/+4.9 ps
+crosstalk_stage_crosstalk,pincoya_amo_1200mhz,crosstalk,7.1,,4.1,,,7222,7685c53,make crosstalk at 1200mhz on sign-off's extraction: 7 of 7 pass; bound +7.1/+4.3 ps; hold at 0x +4.1 ps; worst glitch net11099 24.5%

@@ -56,7 +56,7 @@ pincoya_amo,bench_uncontended_latency_cycles,10
 pincoya_amo,bench_unit_stride_atomics_per_cycle,3.415
 pincoya_amo,bench_workload_end_ns,3297.3
 pincoya_amo,bench_workload_start_ns,1415.3
-pincoya_amo,cell_area_um2,7220.32
+pincoya_amo,cell_area_um2,7221.96
 pincoya_amo,core_area_um2,64282.1
 pincoya_amo,die_area_um2,65449.6
 pincoya_amo,excepted_endpoints,2504
@@ -64,11 +64,11 @@ pincoya_amo,exceptions,13
 pincoya_amo,hold_slack_ns,0.008489
 pincoya_amo,max_delays_ns,0.941
 pincoya_amo,period_ns,0.941
-pincoya_amo,power_mw,64.6555
-pincoya_amo,setup_slack_ns,0.083495
+pincoya_amo,power_mw,64.6442
+pincoya_amo,setup_slack_ns,0.082396
 pincoya_amo,synth_cells,24421
 pincoya_amo,timed_endpoints,61462
-pincoya_amo,wire_length_um,676230
+pincoya_amo,wire_length_um,676248
 pincoya_amo_1200mhz,bench_atomics_per_cycle,4
 pincoya_amo_1200mhz,bench_cycles,3643
 pincoya_amo_1200mhz,bench_fault_latency_cycles,4
@@ -80,7 +80,7 @@ pincoya_amo_1200mhz,bench_uncontended_latency_cycles,10
 pincoya_amo_1200mhz,bench_unit_stride_atomics_per_cycle,3.415
 pincoya_amo_1200mhz,bench_workload_end_ns,3008
 pincoya_amo_1200mhz,bench_workload_start_ns,1342
-pincoya_amo_1200mhz,cell_area_um2,7220.32
+pincoya_amo_1200mhz,cell_area_um2,7221.96
 pincoya_amo_1200mhz,core_area_um2,64282.1
 pincoya_amo_1200mhz,die_area_um2,65449.6
 pincoya_amo_1200mhz,excepted_endpoints,2504
@@ -88,8 +88,8 @@ pincoya_amo_1200mhz,exceptions,13
 pincoya_amo_1200mhz,hold_slack_ns,0.008489
 pincoya_amo_1200mhz,max_delays_ns,0.833
 pincoya_amo_1200mhz,period_ns,0.833
-pincoya_amo_1200mhz,power_mw,71.8279
-pincoya_amo_1200mhz,setup_slack_ns,0.028495
+pincoya_amo_1200mhz,power_mw,71.8151
+pincoya_amo_1200mhz,setup_slack_ns,0.027396
 pincoya_amo_1200mhz,synth_cells,24421
 pincoya_amo_1200mhz,timed_endpoints,61462
-pincoya_amo_1200mhz,wire_length_um,676230
+pincoya_amo_1200mhz,wire_length_um,676248

@@ -18,12 +18,12 @@ on VDD and clamps every slice output.
 
 Release 2.0 (section Release 2.0) is the 1.2 GHz speed grade of release 1.2,
 built again from synthesis in the same outlines. Its figures come from the
-layouts that commit ed62a96 builds, which holds the register-port repair (run
-record Release 2.0, section Register-port repair). Release 2.0 is not signed
-off yet: the slice gives SIGNOFF PASS at both grades, and the top gives SIGNOFF
-OPEN at both grades with its cell area goal alone pending, while the block's
-functional instances and the project's crosstalk bound miss their targets
-(section What is closed and what is open). Release 1.2 is commit ba41fee (run record Release 1.2), release
+layouts that commit 7685c53 builds, which hold the register-port repair and
+the top's crosstalk stage (run record Release 2.0, sections Register-port
+repair and Crosstalk stage). Release 2.0 is not signed off yet: the slice gives
+SIGNOFF PASS at both grades, and the top gives SIGNOFF OPEN at both grades with
+its cell area goal alone pending, while the block's functional instances miss
+their target (section What is closed and what is open). Release 1.2 is commit ba41fee (run record Release 1.2), release
 1.1 is commit fbd9250 (run record Release 1.1), and release 1.0 is commit
 e3846bd (run record Release 1.0). Releases are named by their commit, since the
 repository carries no tags. Release 1.2's layouts and figures rebuild from its
@@ -41,43 +41,43 @@ built grade, or `base`), and four sign-off configurations judge the same
 layouts: `amo_slice_1200mhz` and `pincoya_amo_1200mhz` at 833 ps, `amo_slice`
 and `pincoya_amo` at 941 ps. Crosstalk is designed into both flows (spacing
 rules on the glitch screen's nets, the clock tree and long late nets, a 100 ps
-slew limit, hold repair against the fast corner's wires without coupling), and
-both levels carry spare gates for metal-only changes.
+slew limit, hold repair against the fast corner's wires without coupling), a
+stage on the routed top cures what the bound still finds there, and both
+levels carry spare gates for metal-only changes.
 
 | Target | Limit | 1.2 GHz grade (833 ps) | Base grade (941 ps) | State |
 |---|---|---|---|---|
-| Setup at SS, every mode | not negative; at least +25 ps flat at the base grade | top +28.5, slice +27.1, flat +31.6 ps | top +83.5, slice +63.4, flat +86.6 ps | met |
+| Setup at SS, every mode | not negative; at least +25 ps flat at the base grade | top +27.4, slice +27.1, flat +31.5 ps | top +82.4, slice +63.4, flat +86.5 ps | met |
 | Hold, 8 ps uncertainty, every corner and mode | not negative | top +8.5, slice +4.8, flat +4.9 ps | the same | met |
-| Block power on the workload | at most 73.4 mW, at most 65.0 mW | 71.83 mW | 64.66 mW | met |
+| Block power on the workload | at most 73.4 mW, at most 65.0 mW | 71.82 mW | 64.64 mW | met |
 | Slice power on the workload | at most 5.65 mW, at most 5.00 mW | 5.440 mW | 4.887 mW | met |
 | Slice cell area | at most 2,150 um2 | 2,118.1 um2 | the same layout | met |
-| Top cell area | at most 6,900 um2 | 7,220.3 um2 | the same layout | open |
-| Functional placed instances, spare cells apart | at most 125,000 | 138,777 (676 spare cells apart) | the same layout | open |
-| Static IR drop at 1.25 times peak at 1.2 GHz, levels added | at most 3% on VDD and VDD_SW | VDD 2.26% (top 1.808%), VDD_SW 1.85% (top 1.216%, slice 0.265%) | lower (top 1.623% and 1.092%) | met |
-| Crosstalk bound at 833 ps: setup at 2x coupling, hold at 0x, glitch nets over 25% of VDD | not negative, not negative, none | -11.2 ps, -3.5 ps, 1 net (26.6%) | not judged | open |
-| Clock insertion and skew, flat at SS | at most 595 ps and 100 ps | 418.0 ps, 35.1 ps | the same tree | met |
+| Top cell area | at most 6,900 um2 | 7,222.0 um2 | the same layout | open |
+| Functional placed instances, spare cells apart | at most 125,000 | 138,800 (676 spare cells apart) | the same layout | open |
+| Static IR drop at 1.25 times peak at 1.2 GHz, levels added | at most 3% on VDD and VDD_SW | VDD 2.26% (top 1.807%), VDD_SW 1.85% (top 1.216%, slice 0.265%) | lower (top 1.623% and 1.092%) | met |
+| Crosstalk bound at 833 ps: setup at 2x coupling, hold at 0x, glitch nets over 25% of VDD | not negative, not negative, none | +7.1 ps func, +4.3 ps slices_off; +4.1 ps; none (worst 24.5%) | not judged | met |
+| Clock insertion and skew, flat at SS | at most 595 ps and 100 ps | 426.1 ps, 36.4 ps | the same tree | met |
 | Clock slew at TT | the kit's 60 ps | 51.7 ps top, 25.8 ps slice | the same | met |
-| SLVT share | at most 25% of cells | 5.46% of the block (top 5.54%, slice 5.40%) | the same layout | met |
+| SLVT share | at most 25% of cells | 5.45% of the block (top 5.54%, slice 5.40%) | the same layout | met |
 | Slice utilization at the floorplan, spare cells included | 58% +- 2 | 59.2% | the same | met |
 | Channels | at most 12 um | 7.98 um, 10.416 um to the SRAM | the same | met |
 | Spare cells | a cluster within about 40 um of every top cell, two in each slice | 36 at the top (farthest cell 33.1 um), 2 in each slice | the same | met |
 | Testbench figures of release 1.2 | atomics 4.0, same address 1.0, translations 1.0, latency at most 13, record-field 4.0 | 4.0, 1.0, 1.0, 10 cycles, 4.0 (unit-stride 3.415 recorded) | the same | met |
-| Whole-die DRC of the top (`make top-drc-full`) | every marker in the stock rules or inside kit cells | 190 tiles: 24,190 markers in 13 of the 14 stock rules that sign-off's windows met in two draws, and 276 inside kit cells; no rule beyond a stock block's | the same GDS | met |
+| Whole-die DRC of the top (`make top-drc-full`) | every marker in the stock rules or inside kit cells | running on this layout; sign-off's 141 windows pass (55,912 markers in 13 stock rules) | the same GDS | open |
 | Project's scripts on the final netlists | pass | flat timing 96 of 96 and targets 33 of 33 at each grade, floorplan, isolation 37 of 37, scan 19 of 19, reset 12 of 12, power cut 38 of 38, spare cells; the instance count fails (above) | | met but the instance count |
 | Sign-off | SIGNOFF PASS at every level and grade | `amo_slice_1200mhz` PASS, `pincoya_amo_1200mhz` OPEN with cell area pending | `amo_slice` PASS, `pincoya_amo` OPEN with cell area pending | open |
 
 The sign-off figures are from whole runs of `signoff run --record` on the
-layouts that commit ed62a96 builds, recorded in `runs/signoff.csv`; the flat,
+layouts that commit 7685c53 builds, recorded in `runs/signoff.csv`; the flat,
 target and crosstalk figures are from `make checks` and `make crosstalk` on the
-same layouts. The earlier layouts of release 2.0, those of commit 47b1df2
-before the register-port repair, and their figures are in the run record.
+same layouts, on sign-off's extraction. The earlier layouts of release 2.0 and
+their figures are in the run record.
 
-What limits it (run record Release 2.0): the 100 ps slew limit that took the
-crosstalk bound from -71.3 ps to about -0.2 ps on the layouts of commit 47b1df2
-also adds about 14,000 repair buffers, which put the top's cell area and the
-block's instances over their targets. A 150 ps limit gave 128,737 instances and
-left the bound at -71.1 ps. The rebuilt top of commit ed62a96 reads -11.2 ps on
-the bound, and -3.5 ps of hold with no coupling on the bank read data.
+What limits it (run record Release 2.0): the 100 ps slew limit, which the
+crosstalk bound needs (without it the bound read -71.3 ps), adds about 14,000
+repair buffers, which put the top's cell area and the block's instances over
+their targets. A 150 ps limit gave 128,737 instances and left the bound at
+-71.1 ps.
 
 ## Targets and results of release 1.0
 
@@ -235,9 +235,10 @@ release 1.1 (design plan, Release 1.2 as an ECO; run record Release 1.2). Bank
 `k` now serves the offsets whose bits 5:3 XOR bits 8:6 equal `k`, so that four
 ports updating one field of consecutive 64-byte records reach four banks, and
 the `ID` register reads 0x414D4F02. This section describes release 1.2 at its
-commit ba41fee, where the ECO's patches, configuration and scripts stand;
-release 2.0 folds the patches into `rtl/` and `tb/` and removes the rest from
-`main`. At ba41fee the base `rtl/` and `tb/` stay as released
+commit ba41fee. Release 2.0 folds the patches into `rtl/` and `tb/`; the ECO's
+patches (`eco/`), stage scripts (`flow/eco/`) and sign-off configuration
+(`signoff/pincoya_amo_eco.toml`) stay in the tree outside the build and CI,
+and run at commit ba41fee. There the base `rtl/` and `tb/` stay as released
 and `make` rebuilds the release 1.1 databases from them; the RTL and test
 changes are the patches in `eco/`, which `make eco-source` applies to a copy.
 `flow/eco/eco.tcl` edits the routed top (12 SLVT XOR2, 2 port buffers, 3 gates
@@ -306,8 +307,8 @@ Review findings of release 1.1 in this release (run record Release 1.2):
 ## What is closed and what is open
 
 The figures below name their runs and commits. Release 2.0's come from the
-whole sign-off runs and the project's scripts on the layouts of commit ed62a96
-(run record Release 2.0, section Register-port repair).
+whole sign-off runs and the project's scripts on the layouts of commit 7685c53
+(run record Release 2.0, section Crosstalk stage).
 
 Closed:
 
@@ -319,23 +320,22 @@ Closed:
 - The register port carries out every access exactly once across `rst_n`: an
   acknowledge is kept through the reset while its request is still high, and
   the block's extra testbench moves `reg_ack` across the release of `rst_n` in
-  quarter cycles (it failed 15 of 90 trials before the repair, and passes at
-  both grades after it). The top was rebuilt from synthesis with the
-  release's flow, and the slice is unchanged.
+  quarter cycles and passes at both grades.
 - At 833 ps and at 941 ps on the same layouts: setup and hold at every corner
-  and mode at both levels and flat (flat +31.6 and +86.6 ps setup, +4.9 ps
-  hold), the slice's power (5.440 and 4.887 mW), the block's power at both
-  grades (71.83 and 64.66 mW),
-  the slice's cell area (2,118.1 um2), IR drop, clock insertion and skew (418.0
-  ps and 35.1 ps flat at SS), the clock slew at TT, SLVT (5.46% of the block),
+  and mode at both levels and flat (flat +31.5 and +86.5 ps setup,
+  +4.9 ps hold), the slice's power (5.440 and 4.887 mW), the block's power at
+  both grades (71.82 and 64.64 mW),
+  the slice's cell area (2,118.1 um2), IR drop, clock insertion and skew (426.1
+  ps and 36.4 ps flat at SS), the clock slew at TT, SLVT (5.45% of the block),
   the slice's utilization (59.2%), channels, the spare cell rules, isolation,
   scan, reset from unknown, the four-state power cut, and the testbench's
   figures of release 1.2 with the record-field phase's 4.0 atomics a cycle.
 - The slice gives SIGNOFF PASS at both grades (`amo_slice_1200mhz`,
   `amo_slice`).
-- The whole-die DRC of the rebuilt top (`make top-drc-full`, run record
-  Release 2.0, section Register-port repair): every marker in the stock rules
-  that sign-off's windows met in two draws, or inside kit cells.
+- The crosstalk bound at 833 ps (`make crosstalk`): setup at SS with the
+  coupling at two times +7.1 ps in func and +4.3 ps in slices_off, hold at FF
+  with no coupling +4.1 ps, and no screened net over 25% of VDD (worst 24.5%),
+  with the top's crosstalk stage.
 - Release 1.2: every target of the design plan's Targets of release 1.2 is
   met, the ECO's configuration gives SIGNOFF PASS with its goals and `[frozen]`
   table, and the project's scripts pass on the ECO's netlists (section Release
@@ -344,8 +344,8 @@ Closed:
   (both SIGNOFF PASS, record 23 of 23 and 26 of 26) and the scripts, exit 0 in
   1,943 s, and `make handoff` exited 0 in 37 s (run record Release 1.2).
 - The review findings of release 1.1: the crosstalk bound (F2: built, seen to
-  fail on release 1.1, and its timing cured in the ECO; three glitch nets stay
-  open below), the surviving mutants (F3, extra testbenches and a written
+  fail on release 1.1, and its timing cured in the ECO, with three glitch nets
+  left over the limit at release 1.2), the surviving mutants (F3, extra testbenches and a written
   argument), the clock slew at TT (F4, fixed in the ECO) and the untraced power
   (F5, traced); and the review rows E1 to E5 and V1 to V4 of the change (design
   review record, Release 1.2).
@@ -381,19 +381,12 @@ Closed:
 
 Open:
 
-- The top's cell area: 7,220.3 um2 against 6,900 um2 at both grades, the only
+- The top's cell area: 7,222.0 um2 against 6,900 um2 at both grades, the only
   open item of both top sign-off runs (`signoff/pending`).
-- The block's functional placed instances: 138,777 against 125,000
+- The block's functional placed instances: 138,800 against 125,000
   (`make check-instances`).
-- The crosstalk bound at 833 ps: setup at SS with the coupling at two times is
-  -11.2 ps in func (`u_ingress0.head_data[64]` to
-  `u_dispatch_register6.req_tag[0]`) and -10.7 ps in slices_off, hold at FF
-  with no coupling is -3.5 ps on the bank read data into the slices
-  (`bk4_rd_data[19]` into `u_slice4`), and one screened net at the top stands
-  over 25% of VDD (`net22268`, 26.6%, a scan-enable net). The layouts of
-  commit 47b1df2 gave -0.2 ps, +1.5 ps and four nets; the rebuilt top moved
-  them (run record Release 2.0, section Register-port repair). The cures tried
-  and the area trade against them are in the same record.
+- The whole-die DRC of the top (`make top-drc-full`) has not ended on this
+  layout; sign-off's DRC in its 141 windows passes at both grades.
 - Release 2.0 has not had its `signoff run --release` on a clean clone, nor
   `make handoff` on real reports.
 - The register-port repair's weaknesses (run record Release 2.0, section
@@ -403,10 +396,10 @@ Open:
   unknown if `rrst_n` has never been asserted, which the integration notes
   rule out; and at 833 ps the phase between the clocks barely moves over the
   test's trials.
-- Release 2.0 needs no ECO or metal-change script: release 1.2's ECO runs at
-  its own commit ba41fee.
-- Release 1.2's three glitch nets are gone with its layout; release 2.0's own
-  are listed above.
+- Release 1.2's ECO (`eco/`, `flow/eco/`, `signoff/pincoya_amo_eco.toml`)
+  stays in the tree outside the build and CI, and runs at its commit ba41fee;
+  release 2.0's top uses only its `flow/eco/resize.tcl`, in the crosstalk
+  stage.
 - The unit-stride pattern drops from 4.0 to 3.415 atomics a cycle with
   release 1.2's map (design review V1), recorded and not held to a target.
 - At the block's top the reply buffer's full flag with its pop term stuck is
@@ -444,7 +437,7 @@ ASAP7 platform, Verilator, Yosys, KLayout and, for `make model`, Debian's
 | `make checks` | The project's scripts on the final netlists, as `make signoff` runs them |
 | `make handoff` | The hand-off views into `build/handoff/`, with one SDC set for each grade, each read back; it takes a layout whose failed sign-off items are all pending, and says which grade is open |
 | `make crosstalk` | The crosstalk bound of the flat design on sign-off's extraction at `SPEED_GRADE` (1200mhz), which fails while the bound fails |
-| `make crosstalk-sizes` | Trial sizes for the cures of a failed bound, on that bound's runs: late paths on the bound's extraction and drivers of the glitch nets, within each cell's room to grow |
+| `make crosstalk-sizes` | Trial cures of a failed bound, on that bound's runs: sizes on the late paths and of the glitch nets' drivers, within each cell's room to grow, and hold cures under 5 ps at FF with no coupling; it writes the two tables of the top's crosstalk stage, from a build of the layout before the stage (`TOP_CROSSTALK_STAGE=0`) |
 | `make check-spares`, `make spare-lists` | The spare cell rules on the final layouts (every top cell within 40 um of a cluster, two complete clusters in the slice), and a list of every spare with its place; `make check-spares-faults` sees the check fail on broken copies |
 | `make top-drc-full` | The platform's KLayout deck over the whole GDS of the top (outside CI), in tiles, then `make top-drc-judge` |
 | `make top-drc-judge` | The whole-die DRC's second pass and summary, on the tiles' reports as they stand |
