@@ -374,7 +374,7 @@ Closed:
   in the rules that sign-off's windows met and that stock blocks break too, or
   the kit cells' own.
 - CI (`make ci`) passes on a clean checkout: 6 of 6 steps on a clean clone of
-  commit 48b19f7 with an empty HOME, in 677 s.
+  commit cd4e1cd with an empty HOME, in 756 s.
 - The specification, the design-review record, the protocol models and their
   findings, the RTL at full size, the testbench (twelve runs, all passing), the
   constraints of every mode, and both levels' flows from RTL to GDS.
@@ -387,8 +387,10 @@ Open:
   (`make check-instances`).
 - The whole-die DRC of the top (`make top-drc-full`) has not ended on this
   layout; sign-off's DRC in its 141 windows passes at both grades.
-- Release 2.0 has not had its `signoff run --release` on a clean clone, nor
-  `make handoff` on real reports.
+- Release 2.0 has not had its `signoff run --release` on a clean clone, which
+  fails while the cell area is open. `make handoff` on the reports of the
+  sign-off runs above exited 0 in 66 s, and names both top grades open on the
+  cell area alone.
 - The register-port repair's weaknesses (run record Release 2.0, section
   Register-port repair): a command that `rst_n` catches between its table
   write and its acknowledge is written again after the sweep, with the same
