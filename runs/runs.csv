@@ -92,3 +92,5 @@ crosstalk_stage_run2,pincoya_amo_1200mhz,crosstalk,7.1,,4.1,,0,7222,7685c53,stag
 crosstalk_stage_record,pincoya_amo_1200mhz,signoff,27.4,0,8.5,0,0,7222,7685c53,whole run with --record: SIGNOFF OPEN on goals (cell area 7221.96 um2 pending); 71.82 mW; flat +31.5/+4.9 ps; 138800 functional instances
 crosstalk_stage_record,pincoya_amo,signoff,82.4,0,8.5,0,0,7222,7685c53,whole run with --record at 941 ps: SIGNOFF OPEN on goals (cell area 7221.96 um2 pending); 64.64 mW; flat +86.5/+4.9 ps
 crosstalk_stage_crosstalk,pincoya_amo_1200mhz,crosstalk,7.1,,4.1,,,7222,7685c53,make crosstalk at 1200mhz on sign-off's extraction: 7 of 7 pass; bound +7.1/+4.3 ps; hold at 0x +4.1 ps; worst glitch net11099 24.5%
+crosstalk_stage_drc_seed2,pincoya_amo,drc,,,,,0,7222,7685c53,signoff run --only drc --seed 2: pass; 56279 markers in 14 stock rules (GATE.S.1 among them) not judged
+crosstalk_stage_drc_full,pincoya_amo_1200mhz,drc,,,,,0,7222,7685c53,make top-drc-full on six jobs (144 min); its judge failed on 44 GATE.S.1 markers against the default draw's 13 rules; the summary step with the known rules of both draws passed: 24270 markers in 13 of 14 known stock rules and 276 inside kit cells

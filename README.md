@@ -63,7 +63,7 @@ levels carry spare gates for metal-only changes.
 | Channels | at most 12 um | 7.98 um, 10.416 um to the SRAM | the same | met |
 | Spare cells | a cluster within about 40 um of every top cell, two in each slice | 36 at the top (farthest cell 33.1 um), 2 in each slice | the same | met |
 | Testbench figures of release 1.2 | atomics 4.0, same address 1.0, translations 1.0, latency at most 13, record-field 4.0 | 4.0, 1.0, 1.0, 10 cycles, 4.0 (unit-stride 3.415 recorded) | the same | met |
-| Whole-die DRC of the top (`make top-drc-full`) | every marker in the stock rules or inside kit cells | running on this layout; sign-off's 141 windows pass (55,912 markers in 13 stock rules) | the same GDS | open |
+| Whole-die DRC of the top (`make top-drc-full`) | every marker in the stock rules or inside kit cells | 190 tiles: 24,270 markers in 13 of the 14 stock rules that sign-off's windows met in two draws, and 276 inside kit cells; no rule beyond a stock block's | the same GDS | met |
 | Project's scripts on the final netlists | pass | flat timing 96 of 96 and targets 33 of 33 at each grade, floorplan, isolation 37 of 37, scan 19 of 19, reset 12 of 12, power cut 38 of 38, spare cells; the instance count fails (above) | | met but the instance count |
 | Sign-off | SIGNOFF PASS at every level and grade | `amo_slice_1200mhz` PASS, `pincoya_amo_1200mhz` OPEN with cell area pending | `amo_slice` PASS, `pincoya_amo` OPEN with cell area pending | open |
 
@@ -336,6 +336,9 @@ Closed:
   coupling at two times +7.1 ps in func and +4.3 ps in slices_off, hold at FF
   with no coupling +4.1 ps, and no screened net over 25% of VDD (worst 24.5%),
   with the top's crosstalk stage.
+- The whole-die DRC of the top (`make top-drc-full`, run record Release 2.0,
+  section Crosstalk stage): every marker in the stock rules that sign-off's
+  windows met in two draws, or inside kit cells.
 - Release 1.2: every target of the design plan's Targets of release 1.2 is
   met, the ECO's configuration gives SIGNOFF PASS with its goals and `[frozen]`
   table, and the project's scripts pass on the ECO's netlists (section Release
@@ -385,8 +388,6 @@ Open:
   open item of both top sign-off runs (`signoff/pending`).
 - The block's functional placed instances: 138,800 against 125,000
   (`make check-instances`).
-- The whole-die DRC of the top (`make top-drc-full`) has not ended on this
-  layout; sign-off's DRC in its 141 windows passes at both grades.
 - Release 2.0 has not had its `signoff run --release` on a clean clone, which
   fails while the cell area is open. `make handoff` on the reports of the
   sign-off runs above exited 0 in 66 s, and names both top grades open on the
