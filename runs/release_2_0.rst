@@ -647,6 +647,10 @@ judge's summary step, run again by hand on the same tile reports, passed::
     drc: LIG.SDT.S.8 ... has 4 markers inside kit cells, each also on the cell drawn alone
     drc: every rule with markers is among the 14 known rules
 
+On a clean clone of commit b86784b, ``make gds-slice views-slice`` and ``make
+top-gds`` after CI's steps built the slice's and the top's final DEF and
+netlist equal byte for byte to those judged here, the stage included.
+
 ``make handoff`` on the reports of the two top runs exited 0 in 66 s and named
 both grades open on the cell area alone. CI passed 6 of 6 on a clean clone of
 commit cd4e1cd with an empty HOME, in 756 s.
