@@ -1160,8 +1160,9 @@ between routing and the finish (``flow/pincoya_amo/crosstalk_stage.tcl``):
 No other cell moves, and only the nets on the changed pins are routed again.
 The cells stand in two tables that ``make crosstalk-sizes`` writes from the
 bound's runs on the layout before the stage (``TOP_CROSSTALK_STAGE = 0``). A
-row that names a cell the routed top lacks, or one with another master, stops
-the stage, so the tables are made again whenever the routed top changes.
+row that names a cell the routed top lacks, or a cell to resize that has
+another master there, stops the stage, so the tables are made again whenever
+the routed top changes.
 
 Targets of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -578,7 +578,9 @@ larger buffer gets an HB1xp67 ahead of its input, placed in the nearest run
 of fill. Run 2 is the stage of the release: 137 cells get a new master where
 they stand (19 sizes and 118 swaps), 23 delay cells are added, and 318 nets
 are routed again, with no violation after detailed routing. The stage takes a
-few seconds.
+few seconds. Run by hand on its own output, it stopped at the first row::
+
+    [ERROR FLW-0946] input101 is HB2xp67_ASAP7_75t_R, not BUFx2_ASAP7_75t_R
 
 The whole sign-off runs with ``--record`` on the layouts of commit 7685c53
 (slice unchanged):
